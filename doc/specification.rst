@@ -1,0 +1,571 @@
+Volume scan converter specification
+===================================
+
+The scan converter turns detected echo samples of a cardiac volume scan into a
+Cartesian grid of 8-bit voxels. Samples arrive on a 64-bit AXI4-Stream on the
+fabric clock and are written into a ring of eight elevation planes held in
+SRAM. A separable four-tap windowed-sinc filter reads them back in range,
+azimuth and elevation. The map engine walks the output grid and, for every
+voxel, issues the bank addresses of a 4x4 range-azimuth window and three 7-bit
+kernel phases. Four plane partitions filter in range and then in azimuth and
+each returns one partial sum. The top combines the four partials with the
+elevation kernel and sends the voxel out on a valid/ready port with a forwarded
+clock. The core runs at 1.125 GHz (889 ps) from the imaging PLL, which is a
+black box supplied by the clock team.
+
+This document is the plan of record. The reference model in ``model/`` is
+bit-exact to it, and where the two disagree the model is wrong.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+     - cells (estimate)
+     - utilization
+     - layers
+   * - ``scan_converter``
+     - top
+     - input FIFO, packet parser, configuration, refill, elevation kernel and
+       combine, output FIFO, voxel port, PLL control, clock switch, reset
+       synchronizers
+     - 12,000
+     - set by the outline
+     - M1-M7 signal, M8-M9 power
+   * - ``plane_part``
+     - ``u_plane0`` to ``u_plane3``
+     - eight ``fakeram_256x64`` sample banks, two ``fakeram7_128x64`` kernel
+       tables, window select, range and azimuth filters
+     - 23,000 each
+     - 54%
+     - M1-M6
+   * - ``map_engine``
+     - ``u_map``
+     - row planner, voxel coordinate pipeline, window and phase generation,
+       ring tracking, issue control
+     - 19,000
+     - 60%
+     - M1-M5
+   * - ``imaging_pll``
+     - ``u_pll``
+     - black box, 28 x 20 um, pins on the south edge
+     -
+     -
+     - obstructs M1-M4
+
+There are 41 SRAM macros: 40 in the partitions and the elevation kernel table
+at the top. The size parameter is ``RANGE_LANES`` (package ``scv_pkg``), 2 or 4
+and planned 4. With four lanes every beam of the window has its own range
+filter and a partition accepts one voxel per cycle. With two lanes the four
+beams share two filters over two cycles, so the map engine issues at most every
+second cycle and the throughput target halves. Three lanes are not offered,
+because four beams on three lanes still take two cycles.
+
+Throughput
+----------
+
+The block produces one voxel per core cycle while ``vox_ready`` is high, less
+refill write slots, which take at most one cycle in 16 while voxels are being
+issued. The bench figure ``voxels_per_cycle`` is the number of voxels that
+leave the port divided by the number of ``vox_clk`` cycles from the first to the
+last voxel of the sustained workload. It must be at least 0.9375 with four
+lanes. With ``vox_ready`` high, no refill and full-width rows it is exactly 1.
+At 1.125 GHz this is 1.055e9 voxels/s, or 62.9 volumes/s of a 256-cubed grid.
+
+Stream packets
+--------------
+
+Every packet on ``s_axis`` starts with a header beat and ends with the beat that
+carries ``s_axis_tlast``. The header's bits 63:60 give the type. A packet whose
+type is not listed, or whose length differs from the table, is dropped and sets
+``status_error``. Reserved header and data bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - packet
+     - beats after the header
+     - header fields
+   * - 1
+     - plane data
+     - 1024
+     - 5:0 plane index, 8 volume start
+   * - 2
+     - geometry
+     - 7
+     - none
+   * - 3
+     - range kernel
+     - 128
+     - none
+   * - 4
+     - azimuth kernel
+     - 128
+     - none
+   * - 5
+     - elevation kernel
+     - 128
+     - none
+   * - 6
+     - PLL settings
+     - 1
+     - none
+
+Plane data
+~~~~~~~~~~
+
+A plane is 64 beams by 128 samples of unsigned 8-bit detected echo. Data beat
+``n`` (0 to 1023) carries beam ``b = n div 16`` and samples ``8*o`` to
+``8*o + 7`` with ``o = n mod 16``, sample ``8*o + i`` in bits ``8*i + 7 : 8*i``.
+
+The first plane packet of a volume has the volume start bit set. Plane indices
+within a volume run from 0 to E-1, where E is the plane count of the geometry
+bound to that volume. The parser expects them in increasing order. A plane
+that does not arrive as a whole packet is called missing and reads as zero
+(see Missing planes).
+
+Geometry
+~~~~~~~~
+
+All positions are in units of 1/256 of a range sample (8 fractional bits).
+Signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+     - meaning
+   * - 1
+     - 7:0, 15:8, 23:16
+     - ``nx_m1``, ``ny_m1``, ``nz_m1``
+     - grid size minus one, 1 to 256 voxels on each axis
+   * - 1
+     - 29:24
+     - ``planes_m1``
+     - plane count E minus one, 1 to 64 planes
+   * - 2
+     - 19:0, 51:32
+     - ``x0``, ``dx``
+     - signed 20-bit voxel x origin and step
+   * - 3
+     - 19:0, 51:32
+     - ``y0``, ``dy``
+     - signed 20-bit voxel y origin and step
+   * - 4
+     - 19:0, 51:32
+     - ``z0``, ``dz``
+     - signed 20-bit voxel z origin and step
+   * - 5
+     - 17:0, 63:32
+     - ``el_scale``, ``el_offset``
+     - unsigned 18-bit, signed 32-bit elevation mapping
+   * - 6
+     - 17:0, 63:32
+     - ``az_scale``, ``az_offset``
+     - azimuth mapping
+   * - 7
+     - 17:0, 63:32
+     - ``rg_scale``, ``rg_offset``
+     - range mapping
+
+The host chooses the mappings so that the positions below come out in units of
+1/128 of a plane, beam and sample, and must keep ``z0 + z*dz`` above zero and
+every coordinate within 20 bits. After reset the geometry is all zeros, which
+means a 1x1x1 grid of one plane.
+
+Kernels
+~~~~~~~
+
+Each kernel table holds 128 phases. Data beat ``f`` (0 to 127) is the word of
+phase ``f``, with four signed 12-bit taps ``t0`` to ``t3`` in bits 11:0, 23:12,
+35:24 and 47:36. Bits 63:48 are stored and ignored. A tap of 1024 is a weight of
+one. Tap ``i`` weights the window element at offset ``i`` from the window start
+(position integer minus one). After reset the tables hold whatever the SRAMs
+power up with, so the host sends all three kernels before the first volume.
+
+PLL settings
+~~~~~~~~~~~~
+
+The one data beat holds ``fb_div`` (7:0), ``ref_div`` (11:8) and ``out_div``
+(15:12). The PLL output frequency is ``f_ref * fb_div / (ref_div * out_div)``.
+After reset the control uses 9, 1 and 1, which gives 1.125 GHz from 125 MHz. A
+zero ``ref_div`` or ``out_div`` counts as one.
+
+Arithmetic
+----------
+
+Shifts written ``>>>`` are arithmetic (floor) shifts of two's complement
+values. ``clamp16(v)`` limits ``v`` to -32768..32767.
+
+CORDIC vectoring
+~~~~~~~~~~~~~~~~
+
+``cordic(x, y)`` takes signed inputs sign-extended to 24 bits, with ``x`` not
+negative, and runs 16 iterations ``i = 0..15``::
+
+    if y >= 0:  x, y, a = x + (y >>> i), y - (x >>> i), a + T[i]
+    else:       x, y, a = x - (y >>> i), y + (x >>> i), a - T[i]
+
+with ``a`` starting at zero, 20-bit signed, in units of 2^-16 rad, and
+``T[i] = round(atan(2^-i) * 65536)``. Both right-hand sides use the old ``x``
+and ``y``. It returns the magnitude ``x`` (24 bits, about 1.6468 times the
+true length) and the angle ``a``. x and y are held in 24 bits without
+overflow for every legal geometry.
+
+Row planning
+~~~~~~~~~~~~
+
+For a row (y, z), with ``Y = y0 + y*dy`` and ``Z = z0 + z*dz`` in 20 bits::
+
+    (m, phi) = cordic(Z, Y)
+    rho      = (m * 39797) >> 16                          # removes the CORDIC gain
+    pe       = clamp16((phi * el_scale + el_offset) >>> 16)
+
+``pe`` is the elevation position in 1/128 planes, and ``ce = pe >>> 7`` its
+integer part.
+
+Traversal
+~~~~~~~~~
+
+The grid is visited slab by slab in elevation cells ``c = 0..E-1``. Within a
+cell, z runs outer, then y, then x. The planner keeps a next row ``ynext[z]``
+for every z, all zero at the start of the volume::
+
+    for c in 0 .. E-1:
+        for z in 0 .. NZ-1:
+            while ynext[z] < NY:
+                row = (ynext[z], z)
+                if ce(row) > c and c < E-1: break      # belongs to a later cell
+                emit row in cell c
+                ynext[z] += 1
+
+Every row is emitted exactly once. Rows with ``ce < 0`` go to cell 0 and rows
+with ``ce > E-1`` to the last cell. Such rows lie outside the scanned sector and
+all their voxels are zero. A row emitted in cell ``c`` with ``ce < c`` can only
+come from rounding near a cell boundary. Its elevation position is raised to
+``c*128``. Every emitted row that is inside the sector therefore uses
+``fe = max(pe, 128*c) - 128*c``, the elevation phase in 0..127, and the planes
+``c-1 .. c+2``.
+
+Each row of NX voxels is followed by the next emitted row. ``vox_row_end``
+marks the last voxel of every row and ``vox_vol_end`` the last voxel of the
+volume. ``vox_row_y`` and ``vox_row_z`` carry the row's y and z indices with
+every voxel, so the renderer never has to repeat the planner's arithmetic.
+
+Voxel positions
+~~~~~~~~~~~~~~~
+
+For voxel x of a row, with ``X = x0 + x*dx`` in 20 bits::
+
+    (r, theta) = cordic(rho, X)
+    pa = clamp16((theta * az_scale + az_offset) >>> 16)
+    pr = clamp16((r * rg_scale + rg_offset) >>> 16)
+    b0 = (pa >>> 7) - 1,   fa = pa & 127
+    s0 = (pr >>> 7) - 1,   fr = pr & 127
+
+The window covers beams ``b0 .. b0+3`` and samples ``s0 .. s0+3``. Beam ``b0+j``
+is inside when it lies in 0..63 and sample ``s0+i`` when it lies in 0..127.
+Elements outside the plane are read from a clamped address and forced to zero
+as data before they are multiplied.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Partition ``k`` holds ring slots ``k`` and ``k+4``. Plane ``p`` goes to slot
+``p mod 8``, so to partition ``p mod 4`` and slot half ``h = (p mod 8) div 4``.
+Sample ``s`` of beam ``b`` is stored in bank ``m = (b mod 4) + 4*((s div 8) mod 2)``
+at word address ``{h, b div 4, s div 16}`` (1 + 4 + 3 bits), byte lane
+``s mod 8``. A 4x4 window touches each beam residue once and at most two
+consecutive octets, whose parities differ, so each of the eight banks is read
+exactly once per voxel.
+
+For bank ``m = r + 4*q`` the map engine sends the 7-bit address
+``{bank_beam div 4, bank_octet div 2}``, where ``bank_beam`` is the window beam
+with residue ``r`` and ``bank_octet`` is the octet of parity ``q`` among
+``s0 div 8`` and ``s0 div 8 + 1``, each clamped to 0..63 and 0..15.
+
+Filters
+~~~~~~~
+
+With ``S[j][i]`` the window sample at beam ``b0+j`` and sample ``s0+i`` (zero
+outside), range taps ``kr`` from the range table at phase ``fr`` and azimuth
+taps ``ka`` at phase ``fa``::
+
+    R[j] = (sum_i S[j][i] * kr[i] + 128) >>> 8          # 14-bit signed
+    A    =  sum_j R[j] * ka[j]                          # 28-bit signed
+    P    = (A + 512) >>> 10                             # 18-bit signed partial
+
+Partition ``k`` returns the partial of the plane that it holds for the voxel.
+With ``rot = (c-1) mod 4``, that plane is ``c - 1 + t`` with
+``t = (k - rot) mod 4``, and it is weighted by elevation tap ``ke[t]`` at phase
+``fe``. A plane outside 0..E-1, a missing plane, and every plane of a row
+outside the sector has its elevation mask bit clear, and its partial is
+forced to zero as data::
+
+    V     = sum_k P[k] * ke[t(k)]                       # 32-bit signed
+    voxel = min(max((V + 2048) >>> 12, 0), 255)
+
+Every intermediate fits its width for any 8-bit samples and 12-bit taps, so
+nothing saturates before the last step.
+
+Pipeline and flow control
+-------------------------
+
+The only stall point is the map engine's issue stage. Everything after it is a
+fixed-latency pipeline that carries a valid bit and never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - map engine output register (``win_`` bus), refill output register (``fill_`` bus)
+   * - 1
+     - partition input register
+   * - 2
+     - SRAM access (address at the macro pins)
+   * - 3
+     - read data and kernel word registers
+   * - 4
+     - window select and beam order
+   * - 5-6
+     - range multiply
+   * - 7
+     - range four-tap sum and rounding
+   * - 8-9
+     - azimuth multiply
+   * - 10
+     - azimuth sum and rounding, partition output register
+   * - 11
+     - partial at the combine input register
+   * - 12-13
+     - elevation multiply
+   * - 14
+     - four-partial sum
+   * - 15
+     - rounding and clamp, output FIFO write
+
+The latency from the map engine output register to the combine input register
+is 11 cycles in all four instances, against a limit of 13. A repeater stage at
+the top, if flat timing needs one, goes on every ``win_`` and ``fill_`` route
+alike and raises it to 12.
+
+Credits
+~~~~~~~
+
+The output FIFO has 48 entries. The map engine starts with 48 credits, spends
+one for each voxel that it issues and gets one back for each voxel that leaves
+the port (``credit_return``, one cycle after the transfer). The loop from an
+issue to the credit coming back is 19 cycles when the FIFO is empty: 16 cycles
+to the FIFO write, one to ``vox_valid``, one to ``credit_return`` and one to
+the credit count. With ``vox_ready`` high the map engine never runs out of
+credits, so it issues every cycle.
+
+Refill write slots
+~~~~~~~~~~~~~~~~~~
+
+Refill writes use the macros' only port. A write slot is a cycle in which the
+map engine output register carries no voxel. The refill controller raises
+``fill_req`` while it holds a word. The map engine answers with ``fill_grant``
+one cycle ahead of the slot, and the refill controller loads the word into its
+output register in the slot cycle, so that the word and the empty ``win_``
+cycle reach the macro pins together. While voxels are waiting to issue, the map
+engine grants at most one slot in every 16 cycles. While it has nothing to
+issue it grants every cycle. The macros' ``ce_in`` is (voxel valid or write).
+No macro ever sees a write in a cycle with a valid read.
+
+Ring of planes
+~~~~~~~~~~~~~~
+
+The map engine tracks each of the eight slots: busy, loaded, missing, the
+plane index and the parity of the volume that it belongs to. Volumes are
+counted in stream order from reset, starting at parity 0.
+
+1. A slot is free when it is not busy. The refill controller claims slot
+   ``p mod 8`` for plane ``p`` (``ring_claim``) only when it is free, which
+   makes it busy and not loaded.
+2. After the plane's last write has left the refill output register, the
+   controller marks the slot loaded (``ring_load``). A missing plane is marked
+   loaded and missing without writes.
+3. A row of cell ``c`` issues only when every plane ``c-1 .. c+2`` that lies in
+   0..E-1 is loaded in its slot with the row's volume parity. Masked planes are
+   not waited for.
+4. When the issue stage takes up a row of cell ``c``, every slot of the same
+   volume that holds a plane below ``c-1`` is freed. When the last voxel of a
+   volume issues, every slot of that volume is freed.
+
+Because each plane is read only by the cells ``p-2 .. p+1``, plane ``p+8`` can
+be claimed as soon as the first row of cell ``p+2`` is taken up, and a slot is
+never freed while a read of it is still to be issued. Reads and writes share
+one pipeline, so a write never overtakes a read issued before it.
+
+Volumes, geometry and kernels
+-----------------------------
+
+Geometry and PLL settings are parsed into pending registers without holding
+the stream. A volume starts with a plane packet that has the volume start bit
+set. At that header the parser first completes the previous volume, marking
+its planes that have not arrived as missing. If PLL settings are pending it
+then waits until no voxel of an earlier volume is in flight and applies them
+(see Clocks). It then binds the pending geometry to the new volume, writes it
+into the map engine over the ``cfg_`` port once the map engine is ready for
+another volume (``cfg_ready``), and pulses ``cfg_start``. The map engine starts
+planning that volume only when it has finished issuing the previous one.
+Geometry sent between volumes therefore applies to the next volume in stream
+order, whatever the timing.
+
+A kernel packet is legal between volumes, after the last plane of a volume
+(plane E-1) and before the next volume start, or before the first volume. It
+waits in the parser until no voxel is in flight, which needs no further stream
+data, and is then written into its table through write slots. A kernel packet
+that arrives while planes of the current volume are still expected is dropped
+and sets ``status_error``. A kernel packet cut short leaves the phases that it
+wrote and sets ``status_error``.
+
+Missing planes
+~~~~~~~~~~~~~~
+
+A plane packet that is cut short, too long, cut by a reset of the fabric side,
+or whose plane index skips ahead, leaves one or more planes missing. A missing
+plane is marked loaded and missing in its slot, and every partial read from it
+is forced to zero. The volume then finishes normally, and the next volume
+start realigns the stream. A plane index at or below one already seen in the
+volume, or at or above E, is dropped with ``status_error``. A plane packet
+without the volume start bit before the first volume is dropped the same way.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk_core``
+     - ``u_pll`` output through the glitch-free switch
+     - 0.889 ns
+     - map engine, partitions, core side of the top
+   * - ``clk_ref``
+     - port ``ref_clk``
+     - 8 ns (10 ns in shift)
+     - PLL control, core tree in bypass and shift
+   * - ``clk_fabric``
+     - port ``s_axis_aclk``
+     - 1.0 ns (10 ns in shift)
+     - input FIFO write side
+   * - ``clk_vox``
+     - generated on port ``vox_clk`` from the core tree
+     - follows the core
+     - forwarded clock
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - core tree
+     - case analysis
+   * - ``func``
+     - ``clk_core``, switch on the PLL
+     - ``scan_mode`` 0, ``scan_en`` 0, ``pll_bypass`` 0
+   * - ``bypass``
+     - ``clk_ref`` at 8 ns
+     - ``pll_bypass`` 1
+   * - ``shift``
+     - ``clk_ref`` at 10 ns, forced by ``scan_mode``
+     - ``scan_mode`` 1, ``scan_en`` 1
+
+After reset the core runs on the reference clock. The PLL control programs the
+dividers, waits for lock to be seen high for 16 consecutive reference cycles
+after its synchronizer, and moves the switch to the PLL. ``pll_locked`` shows
+that state. To apply new settings the control moves the core back to the
+reference clock, reprograms the PLL and waits for lock again. ``pll_bypass`` is
+a static strap that keeps the PLL powered down and the core on the reference
+clock. A static mux after the switch selects ``clk_ref`` whenever
+``pll_bypass`` or ``scan_mode`` is high.
+
+Resets
+------
+
+Both resets are active low inputs and may be asserted at any time. Each is
+synchronized in every domain that it clears: two flops that assert
+asynchronously and release on the clock, then one plain flop, so that the
+synchronous-reset logic sees both edges on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - the core and reference domains, the clock switch (asynchronously, to the
+       reference side), both pointers of the input FIFO
+     - 64 ns
+   * - ``s_axis_aresetn``
+     - the fabric side, both pointers of the input FIFO
+     - 64 ns
+
+The minimum length is eight reference cycles, which covers the switch moving
+to the reference clock, three core cycles at the slowest core clock (8 ns) to
+reach the synchronous logic, and the synchronizer into the other side of the
+FIFO.
+
+``rst_n`` alone: the whole core and the PLL control restart as after power-up,
+with geometry, ring, credits and FIFOs in the reset state and the core on the
+reference clock. The SRAMs keep their contents, but the host must send the
+kernels again before the next volume, because a reset can cut a kernel packet. The fabric side keeps its packet position, ``s_axis_tready``
+is low until both sides are out of reset, and the parser drops beats up to the
+next start of packet. ``vox_valid`` is low while the core is in reset.
+
+``s_axis_aresetn`` alone: the input FIFO empties. The parser treats the packet
+that it was reading as cut short (a plane then becomes missing) and drops beats
+up to the next start of packet, which is the first beat after the reset.
+Everything already past the FIFO continues. ``s_axis_tready`` is low until
+both sides are out of reset.
+
+Each FIFO word carries a start-of-packet bit, set when the previous accepted
+beat had ``s_axis_tlast`` or when it is the first beat after
+``s_axis_aresetn``.
+
+Scan
+----
+
+Full scan uses ``SDFH`` flops, swapped in and stitched by the project's own
+database script after the floorplan. Every chain stays on one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - top core
+     - ``clk_core``
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - top reference side
+     - ``clk_ref``
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - top fabric side
+     - ``clk_fabric``
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - ``u_map``
+     - ``clk_core``
+   * - ``scan_in[7+2k:6+2k]``, ``scan_out[7+2k:6+2k]``
+     - ``u_plane<k>``
+     - ``clk_core``
+
+The reset synchronizers and the clock switch's enable flops use
+``DFFASRHQNx1``, stay off the chains and are bypassed or forced by
+``scan_mode``. Clock gates are ``ICGx*`` cells behind the ``clock_gate``
+wrapper, with the test enable on ``scan_en``.
