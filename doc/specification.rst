@@ -246,11 +246,12 @@ for every z, all zero at the start of the volume::
                 emit row in cell c
                 ynext[z] += 1
 
-Every row is emitted exactly once. Rows with ``ce < 0`` go to cell 0 and rows
-with ``ce > E-1`` to the last cell. Such rows lie outside the scanned sector and
-all their voxels are zero. A row emitted in cell ``c`` with ``ce < c`` can only
-come from rounding near a cell boundary. Its elevation position is raised to
-``c*128``. Every emitted row that is inside the sector therefore uses
+Every row is emitted exactly once. Rows with ``ce < 0`` normally go to cell 0
+and rows with ``ce > E-1`` to the last cell. A row with ``ce < 0`` or
+``ce > E-1`` lies outside the scanned sector, and all its voxels are zero in
+whatever cell it is emitted. A row inside the sector that is emitted in cell
+``c`` with ``ce < c`` can only come from rounding near a cell boundary. Its
+elevation position is raised to ``c*128``. Every emitted row that is inside the sector therefore uses
 ``fe = max(pe, 128*c) - 128*c``, the elevation phase in 0..127, and the planes
 ``c-1 .. c+2``.
 
