@@ -176,8 +176,9 @@ Signed values are two's complement.
      - range mapping
 
 The host chooses the mappings so that the positions below come out in units of
-1/128 of a plane, beam and sample, and must keep ``z0 + z*dz`` above zero and
-every coordinate within 20 bits. After reset the geometry is all zeros, which
+1/128 of a plane, beam and sample. It must keep ``z0 + z*dz`` above zero,
+``dy`` not negative (so that the elevation angle rises with y) and every
+coordinate within 20 bits. After reset the geometry is all zeros, which
 means a 1x1x1 grid of one plane.
 
 Kernels
@@ -424,12 +425,16 @@ Geometry sent between volumes therefore applies to the next volume in stream
 order, whatever the timing.
 
 A kernel packet is legal between volumes, after the last plane of a volume
-(plane E-1) and before the next volume start, or before the first volume. It
-waits in the parser until no voxel is in flight, which needs no further stream
-data, and is then written into its table through write slots. A kernel packet
+(plane E-1, whether it arrived whole or not) and before the next volume start,
+or before the first volume. It waits in the parser until the last voxel of
+every started volume has reached the combine input register, which needs no
+further stream data, and is then written into its table through write slots.
+A pipeline that is only momentarily empty, for example for lack of credits,
+does not count. Kernels therefore change only between volumes. A kernel packet
 that arrives while planes of the current volume are still expected is dropped
 and sets ``status_error``. A kernel packet cut short leaves the phases that it
-wrote and sets ``status_error``.
+wrote and sets ``status_error``. One that is too long writes its 128 phases,
+drops the rest and sets ``status_error``.
 
 Missing planes
 ~~~~~~~~~~~~~~
@@ -439,8 +444,15 @@ or whose plane index skips ahead, leaves one or more planes missing. A missing
 plane is marked loaded and missing in its slot, and every partial read from it
 is forced to zero. The volume then finishes normally, and the next volume
 start realigns the stream. A plane index at or below one already seen in the
-volume, or at or above E, is dropped with ``status_error``. A plane packet
-without the volume start bit before the first volume is dropped the same way.
+volume (a header counts as seen even if its packet is then cut short), or at
+or above E, is dropped with ``status_error``. A plane packet without the
+volume start bit before the first volume is dropped the same way. A plane
+index that skips ahead marks the skipped planes missing without setting
+``status_error``, because no packet was seen to fail. A volume start whose
+plane index is not 0 marks the planes below it missing. A volume start packet
+that is dropped or cut short still starts its volume.
+
+``status_error`` is sticky and only ``rst_n`` clears it.
 
 Clocks
 ------

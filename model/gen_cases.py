@@ -1,0 +1,290 @@
+"""Writes the testbench cases of tests/cases from the reference model."""
+
+import argparse
+import math
+import random
+import sys
+import time
+from dataclasses import replace
+from pathlib import Path
+
+from host import (Grid, Scan, geometry_for, geometry_packet, kernel_packet,
+                  kernel_packets, lanczos_table, linear_table, packet, plane_packet,
+                  pll_packet)
+from scv_model import AZIMUTH_KERNEL, BEAMS, ELEVATION_KERNEL, RANGE_KERNEL, SAMPLES, run
+
+CASES_DIRECTORY = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+RANGE_TABLE = lanczos_table(1.0)
+AZIMUTH_TABLE = lanczos_table(0.85)
+ELEVATION_TABLE = lanczos_table(0.7)
+
+
+# Echo data
+
+def clip(value):
+    return min(max(int(round(value)), 0), 255)
+
+
+def speckle(rng):
+    # Rayleigh amplitude with unit mean
+    return math.sqrt(-2.0 * math.log(1.0 - rng.random())) * math.sqrt(2.0 / math.pi)
+
+
+def tissue_plane(rng, index):
+    center_beam = 32 + 6 * math.sin(0.7 * index)
+    center_sample = 72 + 5 * math.cos(0.5 * index)
+    plane = []
+    for beam in range(BEAMS):
+        samples = []
+        for sample in range(SAMPLES):
+            distance = math.hypot(2.0 * (beam - center_beam), sample - center_sample)
+            if distance < 24:
+                envelope = 10
+            else:
+                envelope = 35 + 170 * math.exp(-((distance - 29) / 5) ** 2)
+            samples.append(clip(envelope * speckle(rng)))
+        plane.append(samples)
+    return plane
+
+
+def smooth_plane(rng, index):
+    return [[clip(128 + 90 * math.sin(2 * math.pi * beam / 19 + index)
+                  * math.cos(2 * math.pi * sample / 29) + rng.gauss(0, 6))
+             for sample in range(SAMPLES)] for beam in range(BEAMS)]
+
+
+def extremes_plane(rng, index):
+    plane = []
+    for beam in range(BEAMS):
+        samples = []
+        for sample in range(SAMPLES):
+            if beam % 16 < 4:
+                value = 255 * ((sample + index) % 2)
+            elif (beam // 8 + sample // 8) % 2:
+                value = 255
+            else:
+                value = 0
+            if rng.random() < 0.02:
+                value = 255 - value
+            samples.append(value)
+        plane.append(samples)
+    return plane
+
+
+def constant_plane(value):
+    return [[value] * SAMPLES for _ in range(BEAMS)]
+
+
+def volume_packets(planes, first_reserved=0):
+    beats = []
+    for index, plane in enumerate(planes):
+        beats += plane_packet(index, plane, volume_start=index == 0,
+                              reserved=first_reserved if index == 0 else 0)
+    return beats
+
+
+def standard_kernels():
+    return kernel_packets(RANGE_TABLE, AZIMUTH_TABLE, ELEVATION_TABLE)
+
+
+# Cases
+
+def restart_case():
+    rng = random.Random(1)
+    scan = Scan(sample_spacing=0.5, first_sample=20.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-4.0, plane_step=2.5, planes=3)
+    grid = Grid(size=(8, 6, 3), origin=(-12.0, -3.0, 40.0), step=(3.0, 1.0, 8.0))
+    planes = [tissue_plane(rng, 0), smooth_plane(rng, 1), tissue_plane(rng, 2)]
+    return standard_kernels() + geometry_packet(geometry_for(scan, grid)) + volume_packets(planes)
+
+
+def steady_case():
+    rng = random.Random(2)
+    scan = Scan(sample_spacing=0.45, first_sample=30.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-5.0, plane_step=2.5, planes=4)
+    grid = Grid(size=(256, 6, 4), origin=(-40.0, -5.0, 60.0), step=(80 / 255, 2.0, 5.0))
+    planes = [tissue_plane(rng, index) for index in range(4)]
+    return standard_kernels() + geometry_packet(geometry_for(scan, grid)) + volume_packets(planes)
+
+
+def workload_case():
+    # 34 x 16 rows give 68 rows in each of the eight elevation cells.
+    rng = random.Random(3)
+    scan = Scan(sample_spacing=0.45, first_sample=30.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-10.0, plane_step=2.5, planes=8)
+    grid = Grid(size=(256, 34, 16), origin=(-40.0, -11.5, 60.0),
+                step=(80 / 255, 23.0 / 33, 1.0))
+    planes = [tissue_plane(rng, index) for index in range(8)]
+    return standard_kernels() + geometry_packet(geometry_for(scan, grid)) + volume_packets(planes)
+
+
+def config_case():
+    rng = random.Random(4)
+    scan_a = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
+                  first_plane=-30.0, plane_step=2.5, planes=24)
+    grid_a = Grid(size=(16, 24, 4), origin=(-20.0, -30.0, 40.0), step=(2.5, 2.6, 4.0))
+    scan_b = Scan(sample_spacing=0.4, first_sample=5.0, first_beam=-20.0, beam_step=0.6,
+                  first_plane=-9.0, plane_step=3.0, planes=6)
+    grid_b = Grid(size=(12, 10, 3), origin=(-12.0, -6.0, 30.0), step=(2.0, 1.4, 5.0))
+
+    # reserved geometry bits set, which must be ignored
+    reserved = [0xFFFF_FFFF_C000_0000] + [0xFFF0_0000_FFF0_0000] * 3 + [0x0000_0000_FFFC_0000] * 3
+    geometry_b = geometry_packet(geometry_for(scan_b, grid_b), reserved=reserved)
+
+    styles = [tissue_plane, smooth_plane, tissue_plane, extremes_plane]
+    planes_a = [styles[index % 4](rng, index) for index in range(24)]
+    planes_a[9] = constant_plane(77)
+    planes_a[10] = constant_plane(255)
+    planes_a[11] = constant_plane(0)
+    planes_b = [smooth_plane(rng, index) for index in range(6)]
+
+    # volume 0, geometry B and PLL settings pending from plane 20
+    beats = standard_kernels() + geometry_packet(geometry_for(scan_a, grid_a))
+    for index, plane in enumerate(planes_a):
+        beats += plane_packet(index, plane, volume_start=index == 0)
+        if index == 20:
+            beats += geometry_b + pll_packet(8, 1, 1)
+
+    # kernels for volume 1, reserved bits set
+    beats += kernel_packet(RANGE_KERNEL, linear_table(), reserved=0xA5A5)
+    beats += kernel_packet(AZIMUTH_KERNEL, lanczos_table(0.7), reserved=0x5A5A)
+    beats += kernel_packet(ELEVATION_KERNEL, lanczos_table(1.0), reserved=0xFFFF)
+
+    # volume 1, kernel packet among its planes
+    for index, plane in enumerate(planes_b):
+        beats += plane_packet(index, plane, volume_start=index == 0)
+        if index == 2:
+            beats += kernel_packet(ELEVATION_KERNEL, [(2047, -2048, 2047, -2048)] * 128)
+    return beats
+
+
+def malformed_case():
+    rng = random.Random(5)
+    scan = Scan(sample_spacing=0.5, first_sample=15.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-10.0, plane_step=2.5, planes=8)
+    grid = Grid(size=(12, 8, 6), origin=(-18.0, -9.0, 45.0), step=(3.2, 2.6, 4.0))
+    geometry = geometry_for(scan, grid)
+    wrong = replace(geometry, nx=40, planes=2)
+
+    beats = standard_kernels() + geometry_packet(geometry)
+
+    # packets that must be dropped
+    beats += packet(7, 0x123, [0x1111, 0x2222, 0x3333])
+    beats += packet(0, 0, [])
+    beats += geometry_packet(wrong)[:5]
+    beats[-1] = (beats[-1][0], True)
+    beats += packet(6, 0, [8 | 1 << 8 | 1 << 12, 0, 0])
+    beats += plane_packet(0, constant_plane(255))
+
+    # short kernel packet keeps its first 40 phases
+    beats += kernel_packet(AZIMUTH_KERNEL, lanczos_table(0.6))[:41]
+    beats[-1] = (beats[-1][0], True)
+
+    first = [tissue_plane(rng, 0), extremes_plane(rng, 1), smooth_plane(rng, 2),
+             tissue_plane(rng, 3), tissue_plane(rng, 4), smooth_plane(rng, 5),
+             tissue_plane(rng, 6)]
+    beats += plane_packet(0, first[0], volume_start=True)
+    beats += plane_packet(1, first[1])
+    short = plane_packet(2, first[2])[:501]
+    short[-1] = (short[-1][0], True)
+    beats += short
+    beats += plane_packet(3, first[3])
+    beats += plane_packet(5, first[5])
+    beats += plane_packet(5, constant_plane(255))
+    beats += plane_packet(6, first[6])
+    beats += plane_packet(9, constant_plane(255))
+
+    # plane 7 never comes, so the next volume start marks it missing
+    second = [tissue_plane(rng, index) for index in range(8)]
+    beats += volume_packets(second, first_reserved=0x0ABC_DEF0_0000_FEC0)
+    return beats
+
+
+def edges_case():
+    rng = random.Random(6)
+    volumes = []
+
+    # windows across every beam, sample and elevation limit
+    scan = Scan(sample_spacing=0.5, first_sample=20.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-7.5, plane_step=3.0, planes=6)
+    grid = Grid(size=(20, 12, 10), origin=(-36.0, -8.0, 14.0), step=(72 / 19, 16 / 11, 8.0))
+    planes = [constant_plane(200), extremes_plane(rng, 1), tissue_plane(rng, 2),
+              smooth_plane(rng, 3), extremes_plane(rng, 4), constant_plane(255)]
+    volumes.append((geometry_for(scan, grid), planes))
+
+    # azimuth and range positions past 16 bits, x stepping backwards
+    scan = Scan(sample_spacing=1.0, first_sample=0.0, first_beam=1.0, beam_step=0.05,
+                first_plane=-2.0, plane_step=2.0, planes=3)
+    grid = Grid(size=(64, 4, 3), origin=(315.0, -3.0, 100.0), step=(-10.0, 2.0, 230.0))
+    planes = [tissue_plane(rng, index) for index in range(3)]
+    volumes.append((geometry_for(scan, grid), planes))
+
+    # single plane, one voxel per row, every row index
+    scan = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-2.0, plane_step=4.0, planes=1)
+    grid = Grid(size=(1, 256, 2), origin=(2.0, -3.0, 50.0), step=(0.0, 6 / 255, 10.0))
+    volumes.append((geometry_for(scan, grid), [smooth_plane(rng, 0)]))
+
+    # The CORDIC angle falls by 4 LSB from y = 11 to y = 12, so row 12 belongs
+    # to cell 1 but is emitted in cell 2 and has its elevation phase raised to 0.
+    scan = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=0.0, plane_step=1.0, planes=4)
+    grid = Grid(size=(6, 24, 1), origin=(-10.0, 0.0, 39.0), step=(4.0, 0.0, 0.0))
+    geometry = replace(geometry_for(scan, grid), y0=1527, dy=1, z0=20000,
+                       el_scale=262143, el_offset=-19874 * 65536)
+    planes = [tissue_plane(rng, 0), constant_plane(0), smooth_plane(rng, 2), constant_plane(255)]
+    volumes.append((geometry, planes))
+
+    beats = standard_kernels()
+    for geometry, planes in volumes:
+        beats += geometry_packet(geometry) + volume_packets(planes)
+    return beats
+
+
+CASES = {
+    "restart": restart_case,
+    "edges": edges_case,
+    "malformed": malformed_case,
+    "config": config_case,
+    "steady": steady_case,
+    "workload": workload_case,
+}
+
+
+# Files
+
+def write_case(directory, name, beats):
+    voxels, status_error = run(beats)
+    with open(directory / f"{name}.stream.hex", "w") as stream:
+        for data, last in beats:
+            stream.write(f"{int(last) << 64 | data:017x}\n")
+    with open(directory / f"{name}.voxels.hex", "w") as expected:
+        for voxel in voxels:
+            expected.write(f"{voxel.word():07x}\n")
+    with open(directory / f"{name}.count.hex", "w") as count:
+        count.write(f"{len(beats):08x}\n{len(voxels):08x}\n{status_error:08x}\n")
+    return len(beats), len(voxels), status_error
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=CASES_DIRECTORY)
+    parser.add_argument("names", nargs="*", metavar="NAME", help=", ".join(CASES))
+    options = parser.parse_args(arguments)
+    for name in options.names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+
+    options.out.mkdir(parents=True, exist_ok=True)
+    for name in options.names or CASES:
+        start = time.perf_counter()
+        beats, voxels, status_error = write_case(options.out, name, CASES[name]())
+        seconds = time.perf_counter() - start
+        print(f"{name:10s} {beats:7d} beats {voxels:7d} voxels "
+              f"status_error {status_error}  {seconds:5.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
