@@ -7,7 +7,7 @@ module clocking_tb;
   localparam realtime SHORTEST_PHASE = 400;
 
   logic        ref_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        pll_bypass = 1'b0;
   logic        scan_mode = 1'b0;
   logic        pll_stopped = 1'b0;
@@ -19,6 +19,7 @@ module clocking_tb;
   logic       clk_switched;
   logic       clk_core;
   logic       lock;
+  logic       lock_seen;
   logic       pd;
   logic [7:0] fb_div;
   logic [3:0] ref_div;
@@ -47,8 +48,9 @@ module clocking_tb;
     .lock    (lock)
   );
 
-  // A stopped PLL output, as at power-up or with a broken loop
+  // A PLL that neither toggles nor locks, as at power-up
   assign clk_pll_seen = clk_pll & ~pll_stopped;
+  assign lock_seen = lock & ~pll_stopped;
 
   clock_switch u_clock_switch (
     .clk_ref    (ref_clk),
@@ -87,7 +89,7 @@ module clocking_tb;
     .clk        (ref_clk),
     .rst_n      (ref_rst_n),
     .pll_bypass (pll_bypass),
-    .lock       (lock),
+    .lock       (lock_seen),
     .ref_active (ref_active),
     .pll_active (pll_active),
     .request    (request),
@@ -109,13 +111,20 @@ module clocking_tb;
 
   // Glitch monitor
   // Every phase of the core clock must be at least as long as the shortest
-  // half period of the clocks that it switches between.
+  // half period of the clocks that it switches between. The switch settles
+  // during the first reset, so an unknown clock is an error only after it.
   realtime last_core_edge = 0;
   bit      core_edge_seen = 1'b0;
+  bit      first_reset_done = 1'b0;
+
+  always @(negedge rst_n) begin
+    @(posedge rst_n);
+    first_reset_done = 1'b1;
+  end
 
   always @(clk_core) begin
     if (clk_core !== 1'b0 && clk_core !== 1'b1) begin
-      if (core_edge_seen) begin
+      if (first_reset_done) begin
         errors++;
         $error("core clock unknown at %0t", $realtime);
       end
@@ -165,6 +174,18 @@ module clocking_tb;
     rst_n = 1'b1;
   endtask
 
+  // The straps change only while rst_n holds the core on the reference
+  // clock, because the static mux after the switch is not glitch-free.
+  task automatic set_straps(input logic bypass, input logic scan);
+    @(negedge ref_clk);
+    rst_n = 1'b0;
+    #(4 * REF_PERIOD);
+    pll_bypass = bypass;
+    scan_mode = scan;
+    #(4 * REF_PERIOD);
+    rst_n = 1'b1;
+  endtask
+
   // The core raises the request on its own clock and holds the settings
   // until it has seen done, as the stream side does.
   task automatic apply_settings(input logic [15:0] value);
@@ -181,7 +202,13 @@ module clocking_tb;
   realtime period;
 
   initial begin
-    // Power-up with the PLL output stopped
+    #50ms;
+    $fatal(1, "clocking test timed out");
+  end
+
+  initial begin
+    // Power-up with the PLL output stopped. Reset starts high, so that its
+    // assertion is an edge even when the simulator starts from a random state.
     pll_stopped = 1'b1;
     #(3 * REF_PERIOD);
     pulse_reset(64000);
@@ -200,11 +227,12 @@ module clocking_tb;
     check(core_rst_n === 1'b1, "core reset released");
 
     // New settings: 1 GHz, then zero dividers counting as one
+    $display("requests at %0t", $realtime);
     fork
       apply_settings(16'h1108);
       begin
-        wait (pll_locked === 1'b0);
-        check(ref_active === 1'b1, "control left the PLL before the core was on the reference");
+        @(fb_div);
+        check(ref_active === 1'b1 && pd === 1'b1, "dividers changed before the core left the PLL");
       end
     join
     check(fb_div == 8'd8 && ref_div == 4'd1 && out_div == 4'd1, "dividers after the first request");
@@ -221,6 +249,8 @@ module clocking_tb;
     check(period > 885 && period < 893, $sformatf("core period %0t ps after the second request", period));
 
     // The PLL output stops while it clocks the core, and rst_n recovers.
+    $display("stopped PLL at %0t", $realtime);
+    @(negedge clk_pll);
     pll_stopped = 1'b1;
     #(4 * REF_PERIOD);
     pulse_reset(64000);
@@ -232,21 +262,20 @@ module clocking_tb;
     wait_locked(200);
 
     // Bypass: the PLL stays powered down and requests are still answered.
-    pll_bypass = 1'b1;
-    pulse_reset(64000);
+    $display("bypass at %0t", $realtime);
+    set_straps(1'b1, 1'b0);
     repeat (40) @(posedge ref_clk);
     check(pd === 1'b1 && pll_locked === 1'b0 && select_pll === 1'b0, "bypass keeps the PLL down");
     measure_core_period(period);
     check(period > 7990 && period < 8010, $sformatf("core period %0t ps in bypass", period));
     apply_settings(16'h2209);
     check(fb_div == 8'd9 && ref_div == 4'd2 && out_div == 4'd2 && pd === 1'b1, "settings taken in bypass");
-    pll_bypass = 1'b0;
-    pulse_reset(64000);
+    set_straps(1'b0, 1'b0);
     wait_locked(200);
 
     // Scan mode forces the reference clock and passes rst_n straight through.
-    scan_mode = 1'b1;
-    #3000;
+    $display("scan mode at %0t", $realtime);
+    set_straps(1'b0, 1'b1);
     measure_core_period(period);
     check(period > 7990 && period < 8010, $sformatf("core period %0t ps in scan mode", period));
     rst_n = 1'b0;
@@ -255,8 +284,7 @@ module clocking_tb;
     rst_n = 1'b1;
     #100;
     check(core_rst_n === 1'b1 && ref_rst_n === 1'b1, "scan mode passes rst_n release");
-    scan_mode = 1'b0;
-    pulse_reset(64000);
+    set_straps(1'b0, 1'b0);
     wait_locked(200);
     repeat (4) @(posedge ref_clk);
     measure_core_period(period);

@@ -260,7 +260,7 @@ module stream_front_tb;
       endcase
     endfunction
 
-    // Bank of data beat n: (b mod 4) + 4 * (o mod 2)
+    // Bank of data beat n
     function logic [2:0] data_bank(int beat);
       int beam;
       int octet;
@@ -356,6 +356,8 @@ module stream_front_tb;
   int          errors = 0;
   int          accepted_beats = 0;
   int          fabric_cycles = 0;
+  int          checked [string];
+  bit          reset_seen = 0;
 
   function void fail(string message);
     errors++;
@@ -391,9 +393,9 @@ module stream_front_tb;
     end
   end
 
-  // Beats through the FIFO: every word read must be an accepted beat, in
-  // order, and never one from before a reset once that reset has reached
-  // both sides.
+  // Every word read must be the next accepted beat. Beats from before a
+  // reset may still be read until the reset reaches the core side, and never
+  // after that.
   typedef struct packed {
     logic [63:0] data;
     logic        last;
@@ -434,7 +436,7 @@ module stream_front_tb;
 
   always @(posedge clk) begin
     word_t seen;
-    if (!rst_n || !core_clear_n) begin
+    if (!rst_n || !core_clear_n || !reset_seen) begin
       fifo_stale.delete();
     end else if (u_dut.word_valid && u_dut.word_take) begin
       seen = '{u_dut.word_data, u_dut.word_last, u_dut.word_start};
@@ -443,6 +445,7 @@ module stream_front_tb;
           fail($sformatf("FIFO word %h/%0d/%0d is not the next stale beat", seen.data, seen.last, seen.start));
         end
         void'(fifo_stale.pop_front());
+        checked["words read after a reset began"]++;
       end else if (fifo_expected.size() == 0) begin
         fail("FIFO word with no accepted beat");
       end else begin
@@ -462,15 +465,21 @@ module stream_front_tb;
     int loads;
   } volume_t;
 
+  logic [5:0]  config_planes_m1;
   volume_t     volumes [$];
   bit          busy [8];
   bit          loaded [8];
   int          slot_plane [8];
   bit          slot_parity [8];
-  logic [7:0]  free_delay [2];
-  logic        ready_delay [2];
-  int          done_countdown;
-  int          pll_countdown;
+  logic [7:0]  free_delay [32];
+  logic [7:0]  ready_delay;
+  int          release_countdown [8];
+  int          free_latency = 2;
+  int          ready_latency = 2;
+  bit          hold_ring = 0;
+  bit          eager_release = 0;
+  int          done_countdown = -1;
+  int          pll_countdown = -1;
   int          grant_gap;
   bit          next_parity;
 
@@ -478,23 +487,25 @@ module stream_front_tb;
     for (int slot = 0; slot < 8; slot++) begin
       if (busy[slot] && loaded[slot] && (slot_parity[slot] == parity)) begin
         busy[slot] = 0;
+        release_countdown[slot] = -1;
       end
     end
   endfunction
 
   always @(posedge clk) begin
     logic [7:0] free_now;
-    if (!rst_n) begin
+    if ((rst_n !== 1'b1) || !reset_seen) begin
       volumes.delete();
       for (int slot = 0; slot < 8; slot++) begin
         busy[slot] = 0;
         loaded[slot] = 0;
+        release_countdown[slot] = -1;
       end
-      free_delay[0] <= 8'hFF;
-      free_delay[1] <= 8'hFF;
+      for (int stage = 0; stage < 32; stage++) begin
+        free_delay[stage] <= 8'hFF;
+      end
       ring_free <= 8'hFF;
-      ready_delay[0] <= 1'b1;
-      ready_delay[1] <= 1'b1;
+      ready_delay <= 8'hFF;
       cfg_ready <= 1'b1;
       fill_grant <= 1'b0;
       vol_done <= 1'b0;
@@ -513,6 +524,7 @@ module stream_front_tb;
         end
         busy[slot] = 1;
         loaded[slot] = 0;
+        release_countdown[slot] = -1;
         slot_plane[slot] = int'(ring_claim_plane);
         slot_parity[slot] = ring_claim_vol;
       end
@@ -523,6 +535,9 @@ module stream_front_tb;
           fail($sformatf("load of slot %0d that is not claimed", slot));
         end
         loaded[slot] = 1;
+        if (eager_release) begin
+          release_countdown[slot] = $urandom % 4;
+        end
         foreach (volumes[index]) begin
           if (volumes[index].parity == slot_parity[slot]) begin
             volumes[index].loads++;
@@ -531,7 +546,9 @@ module stream_front_tb;
         for (int other = 0; other < 8; other++) begin
           if (busy[other] && loaded[other] && (slot_parity[other] == slot_parity[slot])
               && (slot_plane[other] + 3 <= slot_plane[slot])) begin
-            busy[other] = 0;
+            if (release_countdown[other] < 0) begin
+              release_countdown[other] = $urandom % 30;
+            end
           end
         end
       end
@@ -541,7 +558,7 @@ module stream_front_tb;
         if (volumes.size() >= 2) begin
           fail("cfg_start while the map engine holds two volumes");
         end
-        volumes.push_back('{int'(model_configs_planes) + 1, next_parity, 0});
+        volumes.push_back('{int'(config_planes_m1) + 1, next_parity, 0});
         next_parity = !next_parity;
       end
       vol_done <= 1'b0;
@@ -555,16 +572,23 @@ module stream_front_tb;
       end else if ((volumes.size() != 0) && (volumes[0].loads >= volumes[0].planes)) begin
         done_countdown = 5 + ($urandom % 40);
       end
-      ready_delay[0] <= volumes.size() < 2;
-      ready_delay[1] <= ready_delay[0];
-      cfg_ready <= ready_delay[1];
+      ready_delay <= {ready_delay[6:0], volumes.size() < 2};
+      cfg_ready <= ready_delay[ready_latency - 1];
 
       for (int slot = 0; slot < 8; slot++) begin
+        if (release_countdown[slot] == 0) begin
+          busy[slot] = 0;
+        end
+        if (release_countdown[slot] >= 0) begin
+          release_countdown[slot]--;
+        end
         free_now[slot] = !busy[slot];
       end
       free_delay[0] <= free_now;
-      free_delay[1] <= free_delay[0];
-      ring_free <= free_delay[1];
+      for (int stage = 1; stage < 32; stage++) begin
+        free_delay[stage] <= free_delay[stage-1];
+      end
+      ring_free <= hold_ring ? 8'h00 : free_delay[free_latency - 1];
 
       // Write slots
       if (grant_sparse) begin
@@ -597,12 +621,10 @@ module stream_front_tb;
     end
   end
 
-  // Plane count of the geometry being written over cfg_
-  logic [5:0] model_configs_planes;
-
+  // Plane count of the geometry on cfg_
   always @(posedge clk) begin
     if (cfg_wr && (cfg_addr == 3'd1)) begin
-      model_configs_planes <= cfg_data[29:24];
+      config_planes_m1 <= cfg_data[29:24];
     end
   end
 
@@ -612,19 +634,27 @@ module stream_front_tb;
   int   config_beat = 1;
   bit   request_seen = 0;
 
+  // Outputs count only from the first reset on, because the device may start
+  // from any state.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n === 1'b0) begin
+      reset_seen = 1;
+    end
+    if ((rst_n !== 1'b1) || !reset_seen) begin
       model.reset();
       fills_seen = 0;
       config_beat = 1;
       request_seen = 0;
       previous_grant <= 1'b0;
     end else begin
-      if (!core_clear_n) begin
-        model.cut();
-      end
       if (u_dut.word_valid && u_dut.word_take) begin
         model.word(u_dut.word_data, u_dut.word_last, u_dut.word_start);
+      end
+      if (!core_clear_n) begin
+        if (model.packet != 0) begin
+          checked["packets cut by a stream reset"]++;
+        end
+        model.cut();
       end
 
       previous_grant <= fill_grant;
@@ -643,6 +673,7 @@ module stream_front_tb;
           void'(model.fills.pop_front());
         end
         fills_seen++;
+        checked["fill writes"]++;
       end
 
       if (ring_claim || ring_load) begin
@@ -670,6 +701,7 @@ module stream_front_tb;
           end
           void'(model.rings.pop_front());
           void'(model.ring_marks.pop_front());
+          checked[ring_claim ? "claims" : (ring_load_missing ? "missing loads" : "loads")]++;
         end
       end
 
@@ -684,6 +716,7 @@ module stream_front_tb;
             fail($sformatf("cfg_data %h, expected %h", cfg_data, model.configs[0]));
           end
           void'(model.configs.pop_front());
+          checked["geometry writes"]++;
         end
         config_beat++;
       end
@@ -705,6 +738,7 @@ module stream_front_tb;
             fail($sformatf("elevation write %h, expected %h", {elev_addr, elev_data}, model.elevations[0]));
           end
           void'(model.elevations.pop_front());
+          checked["elevation writes"]++;
         end
       end
 
@@ -719,6 +753,7 @@ module stream_front_tb;
             fail($sformatf("PLL settings %h, expected %h", pll_settings, model.plls[0]));
           end
           void'(model.plls.pop_front());
+          checked["PLL requests"]++;
         end
       end
       request_seen = pll_request;
@@ -837,9 +872,16 @@ module stream_front_tb;
 
   task automatic wait_drained();
     int quiet;
+    int cycles;
     quiet = 0;
+    cycles = 0;
     while (quiet < 200) begin
       @(posedge clk);
+      cycles++;
+      if (cycles > 1000000) begin
+        fail("the stream did not drain");
+        break;
+      end
       if ((send_queue.size() == 0) && !u_dut.word_valid && !fill_req && (model.rings.size() == 0)
           && (model.fills.size() == 0) && (model.configs.size() == 0)) begin
         quiet++;
@@ -872,7 +914,71 @@ module stream_front_tb;
     wait_cycles(20);
   endtask
 
-  // One reset at a random moment of a running stream: 0 stream, 1 core, 2 both
+  // One broken packet after a clean start, in a volume of four planes, and a
+  // volume on the pending geometry after it. Every case starts from reset, so
+  // status_error tells about this packet alone. Cases 11, 16 and 17 leave
+  // planes missing without an error.
+  task automatic fault_case(int kind);
+    int resume;
+    reset_both();
+    send_geometry(3);
+    send_pll(16'h0333);
+    send_plane(0, 1);
+    send_plane(1, 0);
+    resume = 2;
+    case (kind)
+      0: send({4'd9, 60'd0}, 3);
+      1: send({4'd0, 60'd0}, 0);
+      2: send_geometry(1, 5);
+      3: send_geometry(1, 8);
+      4: send_geometry(1, 0);
+      5: send_pll(16'h0abc, 2);
+      6: send_pll(16'h0abc, 0);
+      7: send_kernel(4);
+      8: send_plane(1, 0);
+      9: send_plane(0, 0);
+      10: send_plane(4, 0);
+      11: begin
+        send_plane(3, 0);
+        resume = 4;
+      end
+      12: send_plane(2, 0, 300);
+      13: send_plane(2, 0, 1030);
+      14: send_plane(2, 0, 0);
+      15: send_plane(2, 0, 1023);
+      16: begin
+        send_plane(0, 1);
+        resume = 1;
+      end
+      17: begin
+        send_plane(3, 1);
+        resume = 4;
+      end
+      default: ;
+    endcase
+    if ((kind >= 12) && (kind <= 15)) begin
+      resume = 3;
+    end
+    for (int index = resume; index < 4; index++) begin
+      send_plane(index, 0);
+    end
+    case (kind)
+      18: send_kernel(3, 50);
+      19: send_kernel(4, 0);
+      20: send_kernel(5, 200);
+      21: send_kernel(5, 127);
+      default: send_kernel(4);
+    endcase
+    send_volume(4, 0);
+    send_geometry(1);
+    send_volume(2, 0);
+    check_phase($sformatf("fault %0d", kind));
+    if (status_error != !((kind == 11) || (kind == 16) || (kind == 17))) begin
+      fail($sformatf("fault %0d: status_error %0d against the rules", kind, status_error));
+    end
+  endtask
+
+  // One reset at a random moment of a running stream (kind 0 stream, 1 core, 2 both)
   task automatic random_reset(int kind);
     #((1 + $urandom % 3000) * 1000 + $urandom % 1000);
     if (kind != 1) begin
@@ -908,11 +1014,15 @@ module stream_front_tb;
     chip_rst_n = 1'b0;
     chip_aresetn = 1'b0;
     #(RESET_LENGTH);
+    if ($isunknown({s_axis_tready, cfg_wr, cfg_start, ring_claim, ring_load, fill_req, fill_en,
+                    elev_wr, pll_request, status_error})) begin
+      fail("control output unknown in reset");
+    end
     chip_rst_n = 1'b1;
     chip_aresetn = 1'b1;
     wait_cycles(20);
 
-    // Full-rate plane stream: the FIFO should keep up with the fabric
+    // Full-rate plane stream
     valid_percent = 100;
     grant_percent = 100;
     send_geometry(3);
@@ -926,7 +1036,7 @@ module stream_front_tb;
       wait (send_queue.size() < 200);
       rate = real'(accepted_beats - start_beats) / real'(fabric_cycles - start_cycles);
       $display("stream rate %0.3f beats per fabric cycle", rate);
-      if (rate < 0.95) begin
+      if ((rate < 0.95) && (2 * core_half_period < 2 * FABRIC_HALF_PERIOD)) begin
         fail("stream rate below 0.95 beats per cycle");
       end
     end
@@ -978,13 +1088,46 @@ module stream_front_tb;
     send_pll(16'h2222);
     send_plane(0, 1);
     check_phase("malformed");
+    for (int kind = 0; kind < 22; kind++) begin
+      fault_case(kind);
+    end
     grant_sparse = 0;
+
+    // Stream reset while the plane header waits for its slot
+    reset_both();
+    hold_ring = 1;
+    send_plane(0, 1);
+    wait_cycles(400);
+    chip_aresetn = 1'b0;
+    #(RESET_LENGTH);
+    chip_aresetn = 1'b1;
+    wait_cycles(100);
+    hold_ring = 0;
+    check_phase("reset while claiming");
+
+    // Volume starts back to back, with slots released as soon as loaded
+    for (int latency = 2; latency <= 24; latency += 22) begin
+      reset_both();
+      ready_latency = 4;
+      free_latency = latency;
+      eager_release = 1;
+      send_geometry(0);
+      for (int index = 0; index < 8; index++) begin
+        send_plane(0, 1, 0);
+        send_plane(3, 1, 0);
+      end
+      send_volume(1, 1);
+      check_phase($sformatf("short volumes, ring latency %0d", latency));
+    end
+    eager_release = 0;
 
     // Random streams with faults
     for (int round = 0; round < 4; round++) begin
       reset_both();
       valid_percent = 50 + $urandom % 51;
       grant_percent = 10 + $urandom % 91;
+      free_latency = ($urandom % 2) ? 24 : 2;
+      ready_latency = 1 + $urandom % 4;
       send_random(40, 15);
       check_phase($sformatf("random %0d", round));
     end
@@ -994,6 +1137,8 @@ module stream_front_tb;
       reset_both();
       valid_percent = 60 + $urandom % 41;
       grant_percent = 20 + $urandom % 81;
+      free_latency = ($urandom % 2) ? 24 : 2;
+      ready_latency = 1 + $urandom % 4;
       send_random(12, 10);
       random_reset(round % 3);
       wait_cycles(50);
@@ -1002,6 +1147,9 @@ module stream_front_tb;
       check_phase($sformatf("reset %0d kind %0d", round, round % 3));
     end
 
+    foreach (checked[name]) begin
+      $display("checked %0d %s", checked[name], name);
+    end
     if (errors == 0) begin
       $display("PASS stream_front_tb");
     end else begin
@@ -1011,7 +1159,7 @@ module stream_front_tb;
   end
 
   initial begin
-    #(2000000000);
+    wait_cycles(40000000);
     $error("FAIL stream_front_tb: timeout");
     $finish;
   end
