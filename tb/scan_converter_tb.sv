@@ -1,0 +1,955 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the scan converter
+module scan_converter_tb;
+
+  localparam int MAX_CASES = 4;
+  localparam int MAX_BEATS = 1 << 17;
+  localparam int MAX_VOXELS = 1 << 18;
+  localparam int MAX_SEGMENTS = 256;
+  localparam int REPORT_LIMIT = 10;
+
+  // Throughput checks
+  localparam int STEADY_SETTLE_CYCLES = 2048;
+  localparam int STEADY_MIN_CYCLES = 1024;
+  localparam real THROUGHPUT_TARGET = 0.9375;
+
+  // A reset reaches the synchronous logic two edges after it is asserted, so a
+  // port is held to its reset value from the third edge on.
+  localparam int RESET_GRACE_EDGES = 2;
+
+  // Watchdogs and waits
+  localparam real PROGRESS_LIMIT_NS = 20000.0;
+  localparam real RUN_LIMIT_NS = 20000000.0;
+  localparam real LOCK_LIMIT_NS = 200000.0;
+  localparam real DRAIN_NS = 500.0;
+
+  // Design ports
+  logic        s_axis_aclk = 1'b0;
+  logic        s_axis_aresetn = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic        s_axis_tlast = 1'b0;
+  logic        vox_clk;
+  logic [7:0]  vox_data;
+  logic        vox_valid;
+  logic        vox_ready = 1'b0;
+  logic        vox_row_end;
+  logic        vox_vol_end;
+  logic [7:0]  vox_row_y;
+  logic [7:0]  vox_row_z;
+  logic        ref_clk = 1'b0;
+  logic        pll_locked;
+  logic        rst_n = 1'b0;
+  logic        pll_bypass = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [13:0] scan_in = '0;
+  logic [13:0] scan_out;
+  logic        status_error;
+
+  scan_converter dut (
+    .s_axis_aclk    (s_axis_aclk),
+    .s_axis_aresetn (s_axis_aresetn),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .vox_clk        (vox_clk),
+    .vox_data       (vox_data),
+    .vox_valid      (vox_valid),
+    .vox_ready      (vox_ready),
+    .vox_row_end    (vox_row_end),
+    .vox_vol_end    (vox_vol_end),
+    .vox_row_y      (vox_row_y),
+    .vox_row_z      (vox_row_z),
+    .ref_clk        (ref_clk),
+    .pll_locked     (pll_locked),
+    .rst_n          (rst_n),
+    .pll_bypass     (pll_bypass),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .status_error   (status_error)
+  );
+
+  // Run options
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         ref_period = 8.0;
+  real         fabric_period = 1.0;
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", ref_period));
+    forever #(ref_period / 2.0) ref_clk = ~ref_clk;
+  end
+
+  initial begin
+    #0.25;
+    forever #(fabric_period / 2.0) s_axis_aclk = ~s_axis_aclk;
+  end
+
+  // Failures
+  int failures = 0;
+
+  function automatic void fail(input string message, input bit summary = 1'b0);
+    failures++;
+    if (summary || failures <= 8 * REPORT_LIMIT) begin
+      $display("FAIL at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", failures);
+      $display("BENCH FAIL");
+      $error("test %s failed %0d checks", test_name, failures);
+    end
+    $finish;
+  endfunction
+
+  // Random numbers (xorshift, one generator per process)
+  function automatic int unsigned draw(inout logic [31:0] state, input int unsigned range);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return (range == 0) ? 0 : state % range;
+  endfunction
+
+  function automatic logic [31:0] seed_state(input int unsigned stream);
+    logic [31:0] state;
+    state = (seed * 32'h9E37_79B9) ^ (stream * 32'h85EB_CA6B) ^ 32'h2545_F491;
+    return (state == 0) ? 32'h1 : state;
+  endfunction
+
+  logic [31:0] main_random;
+  logic [31:0] stall_random;
+  logic [31:0] ready_random;
+
+  // Delays of the main process, kept off the clock edges
+  function automatic real random_ns(input int unsigned range_ps);
+    return real'(draw(main_random, range_ps)) / 1000.0 + 0.013;
+  endfunction
+
+  // Cases
+  logic [64:0] stream_beats [MAX_BEATS];
+  logic [25:0] voxel_records [MAX_VOXELS];
+  logic [31:0] count_words [3];
+
+  string case_name [MAX_CASES];
+  int    case_beat_base [MAX_CASES];
+  int    case_beat_count [MAX_CASES];
+  int    case_voxel_base [MAX_CASES];
+  int    case_voxel_count [MAX_CASES];
+  logic  case_error [MAX_CASES];
+  int    cases_loaded = 0;
+  int    beats_loaded = 0;
+  int    voxels_loaded = 0;
+
+  task automatic load_case(input string name, output int id);
+    string prefix;
+    prefix = {"tests/cases/", name};
+    id = cases_loaded;
+    count_words[0] = 'x;
+    count_words[1] = 'x;
+    count_words[2] = 'x;
+    $readmemh({prefix, ".count.hex"}, count_words);
+    if ($isunknown(count_words[0]) || $isunknown(count_words[1]) || $isunknown(count_words[2])
+        || count_words[0] == 0 || count_words[1] == 0) begin
+      fail($sformatf("case %s: count file unreadable", name));
+      finish_run();
+    end
+    if (beats_loaded + count_words[0] > MAX_BEATS || voxels_loaded + count_words[1] > MAX_VOXELS) begin
+      fail($sformatf("case %s: %0d beats and %0d voxels do not fit the bench", name,
+                     count_words[0], count_words[1]));
+      finish_run();
+    end
+
+    case_name[id] = name;
+    case_beat_base[id] = beats_loaded;
+    case_beat_count[id] = count_words[0];
+    case_voxel_base[id] = voxels_loaded;
+    case_voxel_count[id] = count_words[1];
+    case_error[id] = count_words[2][0];
+    $readmemh({prefix, ".stream.hex"}, stream_beats, beats_loaded, beats_loaded + count_words[0] - 1);
+    $readmemh({prefix, ".voxels.hex"}, voxel_records, voxels_loaded, voxels_loaded + count_words[1] - 1);
+    if ($isunknown(stream_beats[beats_loaded + count_words[0] - 1])
+        || $isunknown(voxel_records[voxels_loaded + count_words[1] - 1])) begin
+      fail($sformatf("case %s: stream or voxel file shorter than its count", name));
+      finish_run();
+    end
+    beats_loaded += count_words[0];
+    voxels_loaded += count_words[1];
+    cases_loaded++;
+  endtask
+
+  function automatic logic [64:0] case_beat(input int id, input int index);
+    return stream_beats[case_beat_base[id] + index];
+  endfunction
+
+  // Beat index of a plane packet header, or -1
+  function automatic int plane_header(input int id, input int plane);
+    logic [64:0] beat;
+    logic        packet_start;
+    packet_start = 1'b1;
+    for (int index = 0; index < case_beat_count[id]; index++) begin
+      beat = case_beat(id, index);
+      if (packet_start && beat[63:60] == 4'd1 && beat[5:0] == plane[5:0]) begin
+        return index;
+      end
+      packet_start = beat[64];
+    end
+    return -1;
+  endfunction
+
+  // Reset state seen from each port's clock
+  logic checks_enabled = 1'b0;
+  int   core_reset_edges_fabric = 0;
+  int   fabric_reset_edges_fabric = 0;
+  int   core_reset_edges_vox = 0;
+
+  // Stream monitor
+  int   beats_accepted = 0;
+  int   accept_vox_cycle = 0;
+  real  last_progress = 0.0;
+  int   vox_cycle = 0;
+
+  always @(posedge s_axis_aclk) begin
+    core_reset_edges_fabric = rst_n ? 0 : core_reset_edges_fabric + 1;
+    fabric_reset_edges_fabric = s_axis_aresetn ? 0 : fabric_reset_edges_fabric + 1;
+    if (checks_enabled) begin
+      if ((core_reset_edges_fabric > RESET_GRACE_EDGES || fabric_reset_edges_fabric > RESET_GRACE_EDGES)
+          && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b while a reset is asserted", s_axis_tready));
+      end
+      if (rst_n && s_axis_aresetn && $isunknown(s_axis_tready)) begin
+        fail("s_axis_tready is unknown");
+      end
+    end
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      beats_accepted++;
+      accept_vox_cycle = vox_cycle;
+      last_progress = $realtime;
+    end
+  end
+
+  // Stream master
+  int   stall_percent = 0;
+  int   stall_longest = 1;
+  logic master_stop = 1'b0;
+  logic master_aborted = 1'b0;
+  int   master_next = 0;
+
+  // Sends beats first..last of a case. A reset of the fabric side aborts the
+  // packet, and master_stop ends the transfer after the next tlast. Inputs
+  // change on the falling edge, because a change at the rising edge is seen on
+  // that edge by some simulators and on the next by others.
+  task automatic send_beats(input int id, input int first, input int last);
+    int          index;
+    logic        accepted;
+    logic [64:0] beat;
+    index = first;
+    master_aborted = 1'b0;
+    if (!s_axis_aresetn) begin
+      wait (s_axis_aresetn);
+    end
+    @(posedge s_axis_aclk);
+    while (index <= last && !master_aborted) begin
+      @(negedge s_axis_aclk);
+
+      // Idle gap
+      if (stall_percent > 0 && draw(stall_random, 100) < stall_percent) begin
+        s_axis_tvalid = 1'b0;
+        repeat (1 + draw(stall_random, stall_longest)) begin
+          @(posedge s_axis_aclk or negedge s_axis_aresetn);
+          if (!s_axis_aresetn) begin
+            master_aborted = 1'b1;
+            break;
+          end
+        end
+        if (master_aborted) begin
+          break;
+        end
+        @(negedge s_axis_aclk);
+      end
+
+      // Beat
+      beat = case_beat(id, index);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = beat[63:0];
+      s_axis_tlast = beat[64];
+      accepted = 1'b0;
+      while (!accepted && !master_aborted) begin
+        @(posedge s_axis_aclk or negedge s_axis_aresetn);
+        if (!s_axis_aresetn) begin
+          s_axis_tvalid = 1'b0;
+          master_aborted = 1'b1;
+        end else if (s_axis_tready === 1'b1) begin
+          accepted = 1'b1;
+        end
+      end
+      if (accepted) begin
+        index++;
+        if (beat[64] && master_stop) begin
+          break;
+        end
+      end
+    end
+    if (!master_aborted) begin
+      @(negedge s_axis_aclk);
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    master_next = index;
+  endtask
+
+  task automatic send_case(input int id);
+    send_beats(id, 0, case_beat_count[id] - 1);
+  endtask
+
+  // Expected voxels, as a queue of case segments
+  int   segment_case [MAX_SEGMENTS];
+  int   segments_queued = 0;
+  int   segment_current = 0;
+  int   segment_position = 0;
+  int   segment_skip_to = 0;
+  int   segment_loose = -1;
+  int   segment_first_cycle [MAX_SEGMENTS];
+  int   segment_last_cycle [MAX_SEGMENTS];
+  int   segment_mismatches [MAX_SEGMENTS];
+  int   segment_first_mismatch [MAX_SEGMENTS];
+  int   unexpected_voxels = 0;
+
+  function automatic int expect_case(input int id);
+    int segment;
+    segment = segments_queued;
+    segment_case[segment] = id;
+    segment_first_cycle[segment] = -1;
+    segment_last_cycle[segment] = -1;
+    segment_mismatches[segment] = 0;
+    segment_first_mismatch[segment] = -1;
+    segments_queued++;
+    return segment;
+  endfunction
+
+  // Voxel port
+  int   ready_mode = 0;
+  int   ready_pattern = 0;
+  int   ready_left = 0;
+  int   ready_percent = 100;
+  logic ready_now;
+  logic ready_next = 1'b0;
+  logic hold_pending = 1'b0;
+  logic [25:0] held_record;
+  logic [25:0] seen_record;
+  logic [25:0] wanted_record;
+  int   steady_from_cycle = -1;
+  int   steady_voxels = 0;
+  int   steady_idle = 0;
+  int   last_idle_cycle = -1;
+
+  always @(posedge vox_clk) begin
+    vox_cycle++;
+    ready_now = vox_ready;
+    core_reset_edges_vox = rst_n ? 0 : core_reset_edges_vox + 1;
+
+    // Segments dropped by a reset
+    if (segment_current < segment_skip_to) begin
+      segment_current = segment_skip_to;
+      segment_position = 0;
+    end
+
+    if (checks_enabled) begin
+      if (core_reset_edges_vox > RESET_GRACE_EDGES && vox_valid !== 1'b0) begin
+        fail($sformatf("vox_valid is %b while rst_n is asserted", vox_valid));
+      end
+      if (rst_n && $isunknown(vox_valid)) begin
+        fail("vox_valid is unknown");
+      end
+
+      // A voxel offered and not taken stays on the port unchanged
+      seen_record = {vox_vol_end, vox_row_end, vox_row_z, vox_row_y, vox_data};
+      if (hold_pending && rst_n) begin
+        if (vox_valid !== 1'b1) begin
+          fail("vox_valid fell before the voxel was taken");
+        end else if (seen_record !== held_record) begin
+          fail($sformatf("voxel changed from %07h to %07h before it was taken", held_record, seen_record));
+        end
+      end
+      hold_pending = rst_n && vox_valid === 1'b1 && !ready_now;
+      held_record = seen_record;
+
+      if (vox_valid === 1'b1 && ready_now) begin
+        check_voxel(seen_record);
+      end else if (ready_now && segment_current < segments_queued
+                   && segment_first_cycle[segment_current] >= 0) begin
+        last_idle_cycle = vox_cycle;
+        if (steady_from_cycle >= 0 && vox_cycle > steady_from_cycle) begin
+          steady_idle++;
+        end
+      end
+    end
+
+    ready_next = next_ready();
+  end
+
+  always @(negedge vox_clk) begin
+    vox_ready = ready_next;
+  end
+
+  function automatic void check_voxel(input logic [25:0] record);
+    int   id;
+    int   index;
+    logic [25:0] mask;
+    last_progress = $realtime;
+    if (segment_current >= segments_queued) begin
+      unexpected_voxels++;
+      if (unexpected_voxels <= REPORT_LIMIT) begin
+        fail($sformatf("unexpected voxel %07h", record));
+      end else begin
+        failures++;
+      end
+      return;
+    end
+    if ($isunknown(record)) begin
+      fail($sformatf("voxel %0d of the segment has unknown bits (%07h)", segment_position, record));
+    end
+
+    id = segment_case[segment_current];
+    index = segment_position;
+    wanted_record = voxel_records[case_voxel_base[id] + index];
+    mask = (segment_current == segment_loose) ? 26'h3FF_FF00 : 26'h3FF_FFFF;
+    if (((record ^ wanted_record) & mask) != 0) begin
+      if (segment_mismatches[segment_current] == 0) begin
+        segment_first_mismatch[segment_current] = index;
+      end
+      segment_mismatches[segment_current]++;
+      if (segment_mismatches[segment_current] <= REPORT_LIMIT) begin
+        fail($sformatf("%s voxel %0d: got value %0d y %0d z %0d row_end %b vol_end %b, expected value %0d y %0d z %0d row_end %b vol_end %b",
+                       case_name[id], index,
+                       record[7:0], record[15:8], record[23:16], record[24], record[25],
+                       wanted_record[7:0], wanted_record[15:8], wanted_record[23:16],
+                       wanted_record[24], wanted_record[25]));
+      end else begin
+        failures++;
+      end
+    end
+
+    if (segment_first_cycle[segment_current] < 0) begin
+      segment_first_cycle[segment_current] = vox_cycle;
+    end
+    segment_last_cycle[segment_current] = vox_cycle;
+    if (steady_from_cycle >= 0 && vox_cycle > steady_from_cycle) begin
+      steady_voxels++;
+    end
+    segment_position++;
+    if (segment_position == case_voxel_count[id]) begin
+      segment_current++;
+      segment_position = 0;
+    end
+  endfunction
+
+  // vox_ready patterns: 0 high, 1 a random mix of rates and bursts
+  function automatic logic next_ready();
+    if (ready_mode == 0) begin
+      return 1'b1;
+    end
+    if (ready_left == 0) begin
+      ready_pattern = draw(ready_random, 6);
+      ready_left = 64 + draw(ready_random, 512);
+      ready_percent = 10 + draw(ready_random, 85);
+    end
+    ready_left--;
+    case (ready_pattern)
+      0: return draw(ready_random, 100) < ready_percent;
+      1: return 1'b1;
+      2: return (ready_left % 2) == 0;
+      3: return (ready_left % 64) < 8;
+      4: return (ready_left / 40) % 2 == 0;
+      default: return draw(ready_random, 100) < 50;
+    endcase
+  endfunction
+
+  // PLL lock monitor
+  logic lock_seen = 1'b0;
+  int   lock_rises = 0;
+  int   lock_falls = 0;
+
+  always @(posedge ref_clk) begin
+    if (checks_enabled && rst_n) begin
+      if ($isunknown(pll_locked)) begin
+        fail("pll_locked is unknown");
+      end
+      if ($isunknown(status_error)) begin
+        fail("status_error is unknown");
+      end
+      if (pll_bypass && pll_locked !== 1'b0) begin
+        fail("pll_locked rose with pll_bypass strapped high");
+      end
+    end
+    if (checks_enabled && pll_locked === 1'b1 && !lock_seen) begin
+      lock_rises++;
+    end
+    if (checks_enabled && pll_locked !== 1'b1 && lock_seen) begin
+      lock_falls++;
+    end
+    lock_seen = pll_locked === 1'b1;
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime - last_progress > PROGRESS_LIMIT_NS) begin
+        fail($sformatf("no beat or voxel for %0.0f ns (%0d beats accepted, segment %0d of %0d at voxel %0d)",
+                       $realtime - last_progress, beats_accepted, segment_current, segments_queued,
+                       segment_position));
+        finish_run();
+      end
+      if ($realtime > RUN_LIMIT_NS) begin
+        fail("run time limit");
+        finish_run();
+      end
+    end
+  end
+
+  // Resets
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    s_axis_aresetn = 1'b0;
+    #(16.0 * ref_period + 1.3);
+    rst_n = 1'b1;
+    @(negedge s_axis_aclk);
+    s_axis_aresetn = 1'b1;
+    @(posedge s_axis_aclk);
+    checks_enabled = 1'b1;
+    last_progress = $realtime;
+  endtask
+
+  // The PLL control restarts with the core, so pll_locked must be low when rst_n ends.
+  task automatic core_reset(input real length);
+    rst_n = 1'b0;
+    #(length);
+    if (pll_locked !== 1'b0) begin
+      fail("pll_locked still high at the end of rst_n");
+    end
+    segment_skip_to = segments_queued;
+    rst_n = 1'b1;
+    last_progress = $realtime;
+  endtask
+
+  task automatic fabric_reset(input real length);
+    s_axis_aresetn = 1'b0;
+    #(length);
+    s_axis_aresetn = 1'b1;
+    last_progress = $realtime;
+  endtask
+
+  task automatic both_resets(input real length);
+    rst_n = 1'b0;
+    s_axis_aresetn = 1'b0;
+    #(length);
+    if (pll_locked !== 1'b0) begin
+      fail("pll_locked still high at the end of rst_n");
+    end
+    segment_skip_to = segments_queued;
+    rst_n = 1'b1;
+    s_axis_aresetn = 1'b1;
+    last_progress = $realtime;
+  endtask
+
+  // Waits
+  task automatic wait_voxels();
+    wait (segment_current >= segments_queued);
+  endtask
+
+  task automatic wait_lock();
+    real start;
+    start = $realtime;
+    while (pll_locked !== 1'b1 && $realtime - start < LOCK_LIMIT_NS) begin
+      @(posedge ref_clk);
+    end
+    if (pll_locked !== 1'b1) begin
+      fail("pll_locked did not rise");
+    end
+    last_progress = $realtime;
+  endtask
+
+  // No voxel may follow the last expected one, and status_error must match.
+  task automatic drain(input int expected_error, input string label);
+    #(DRAIN_NS);
+    if (expected_error >= 0 && status_error !== expected_error[0]) begin
+      fail($sformatf("%s: status_error is %b, expected %b", label, status_error, expected_error));
+    end
+  endtask
+
+  task automatic report_segment(input int segment);
+    int id;
+    id = segment_case[segment];
+    if (segment_mismatches[segment] > 0) begin
+      fail($sformatf("%s: %0d of %0d voxels differ, the first at index %0d", case_name[id],
+                     segment_mismatches[segment], case_voxel_count[id], segment_first_mismatch[segment]),
+           1'b1);
+    end
+  endtask
+
+  // Period of vox_clk over the next 8 cycles
+  task automatic check_vox_period(input real expected, input string label);
+    real start;
+    real vox_period;
+    @(posedge vox_clk);
+    start = $realtime;
+    repeat (8) @(posedge vox_clk);
+    vox_period = ($realtime - start) / 8.0;
+    $display("%s: vox_clk period %0.4f ns, expected %0.4f ns", label, vox_period, expected);
+    if (vox_period < 0.99 * expected || vox_period > 1.01 * expected) begin
+      fail($sformatf("%s: vox_clk period %0.4f ns, expected %0.4f ns", label, vox_period, expected));
+    end
+  endtask
+
+  // One case from a clean start, with the stalls and vox_ready pattern set
+  task automatic run_case(input int id);
+    int segment;
+    segment = expect_case(id);
+    send_case(id);
+    wait_voxels();
+    drain(int'(case_error[id]), case_name[id]);
+    report_segment(segment);
+  endtask
+
+  // Runs
+  int workload_id;
+  int restart_id;
+
+  task automatic run_workload();
+    int   segment;
+    real  figure;
+    int   cycles;
+    load_case("workload", workload_id);
+    segment = expect_case(workload_id);
+    ready_mode = 0;
+    send_case(workload_id);
+    wait_voxels();
+    drain(int'(case_error[workload_id]), "workload");
+    report_segment(segment);
+
+    cycles = segment_last_cycle[segment] - segment_first_cycle[segment] + 1;
+    figure = real'(case_voxel_count[workload_id]) / real'(cycles);
+    $display("workload: %0d voxels in %0d vox_clk cycles", case_voxel_count[workload_id], cycles);
+    $display("FIGURE voxels_per_cycle %0.6f", figure);
+    if (figure < THROUGHPUT_TARGET) begin
+      fail($sformatf("voxels_per_cycle %0.6f is below %0.4f", figure, THROUGHPUT_TARGET));
+    end
+    if (pll_locked !== 1'b1) begin
+      fail("pll_locked is low at the end of the workload");
+    end
+    check_vox_period(ref_period / 9.0, "workload");
+  endtask
+
+  task automatic run_steady();
+    int id;
+    int segment;
+    int cycles;
+    load_case("steady", id);
+    segment = expect_case(id);
+    ready_mode = 0;
+    send_case(id);
+    steady_from_cycle = accept_vox_cycle + STEADY_SETTLE_CYCLES;
+    wait_voxels();
+    drain(int'(case_error[id]), "steady");
+    report_segment(segment);
+
+    cycles = segment_last_cycle[segment] - steady_from_cycle;
+    $display("steady: stream accepted at vox_clk cycle %0d, voxels from cycle %0d to %0d",
+             accept_vox_cycle, segment_first_cycle[segment], segment_last_cycle[segment]);
+    $display("steady: %0d voxels and %0d idle cycles after cycle %0d, the last idle cycle %0d",
+             steady_voxels, steady_idle, steady_from_cycle, last_idle_cycle);
+    if (cycles < STEADY_MIN_CYCLES) begin
+      fail($sformatf("steady: only %0d cycles after the settle time, at least %0d needed",
+                     cycles, STEADY_MIN_CYCLES));
+    end else begin
+      $display("FIGURE steady_voxels_per_cycle %0.6f", real'(steady_voxels) / real'(cycles));
+      if (steady_idle != 0 || steady_voxels != cycles) begin
+        fail($sformatf("steady: %0d voxels in %0d cycles after the settle time", steady_voxels, cycles));
+      end
+    end
+  endtask
+
+  task automatic run_backpressure();
+    int id;
+    load_case("config", id);
+    ready_mode = 1;
+    stall_percent = 5;
+    stall_longest = 8;
+    run_case(id);
+  endtask
+
+  // fb_div 8, ref_div 1, out_div 1 in the case's PLL settings packet
+  task automatic run_config();
+    int   id;
+    int   segment;
+    load_case("config", id);
+    segment = expect_case(id);
+    ready_mode = 0;
+    send_case(id);
+    wait_voxels();
+    drain(int'(case_error[id]), "config");
+    report_segment(segment);
+    if (lock_rises < 1 || lock_falls < 1) begin
+      fail($sformatf("config: pll_locked rose %0d and fell %0d times, a drop and a return expected",
+                     lock_rises, lock_falls));
+    end
+    wait_lock();
+    if (lock_rises < 2) begin
+      fail("config: pll_locked did not return after the PLL settings");
+    end
+    check_vox_period(ref_period / 8.0, "config");
+  endtask
+
+  task automatic run_single(input string name);
+    int id;
+    load_case(name, id);
+    ready_mode = 0;
+    run_case(id);
+  endtask
+
+  task automatic run_bypass();
+    load_case("restart", restart_id);
+    ready_mode = 0;
+    run_case(restart_id);
+    if (lock_rises != 0) begin
+      fail("bypass: pll_locked rose");
+    end
+    check_vox_period(ref_period, "bypass");
+  endtask
+
+  // rst_n in mid-traffic, then with a header waiting on the port
+  task automatic run_reset_core();
+    int   target;
+    real  offset;
+    int   first_segment;
+    int   segment;
+    load_case("workload", workload_id);
+    load_case("restart", restart_id);
+    ready_mode = 0;
+
+    // Inside plane 3 or 4, while voxels of the first cell leave
+    target = plane_header(workload_id, 3);
+    if (target < 0) begin
+      fail("reset_core: workload plane 3 not found");
+      finish_run();
+    end
+    target += 2 + draw(main_random, 2040);
+    while (case_beat(workload_id, target - 1)[64] || case_beat(workload_id, target)[64]) begin
+      target++;
+    end
+    offset = random_ns(4000);
+    first_segment = expect_case(workload_id);
+    fork
+      send_case(workload_id);
+      begin
+        wait (beats_accepted >= target);
+        #(offset);
+        master_stop = 1'b1;
+        $display("reset_core: rst_n after beat %0d of the workload, with %0d voxels out", target,
+                 segment_position);
+        core_reset(8.0 * ref_period + real'(draw(main_random, 40)));
+      end
+    join
+    master_stop = 1'b0;
+    report_segment(first_segment);
+    if (master_next >= case_beat_count[workload_id]) begin
+      fail("reset_core: the workload ended before the reset");
+    end
+
+    // The rest of the cut packet is dropped, and whether that is flagged is left open.
+    segment = expect_case(restart_id);
+    send_case(restart_id);
+    wait_voxels();
+    drain(-1, "restart after rst_n in a packet");
+    report_segment(segment);
+    wait_lock();
+
+    // Header offered through the reset, so it is taken in the first cycle after
+    #(random_ns(4000));
+    fork
+      begin
+        #(1.0 + random_ns(20000));
+        send_case(restart_id);
+      end
+      begin
+        core_reset(8.0 * ref_period + real'(draw(main_random, 20)));
+        segment = expect_case(restart_id);
+      end
+    join
+    wait_voxels();
+    drain(0, "restart with its header offered through rst_n");
+    report_segment(segment);
+    wait_lock();
+  endtask
+
+  // s_axis_aresetn inside a plane packet of the steady case. Its volume must
+  // still end with the right voxel count and markers, but which planes go
+  // missing depends on the input FIFO, so voxel values after the reset are not
+  // compared.
+  task automatic run_reset_fabric();
+    int   id;
+    int   plane;
+    int   header;
+    int   target;
+    int   resume;
+    real  offset;
+    int   first_segment;
+    int   segment;
+    int   falls;
+    load_case("steady", id);
+    load_case("restart", restart_id);
+    ready_mode = 0;
+
+    // Plane E-1 must arrive whole, or the restart kernels fall inside the volume.
+    plane = 1 + draw(main_random, 2);
+    header = plane_header(id, plane);
+    resume = plane_header(id, plane + 1);
+    if (header < 0 || resume < 0) begin
+      fail("reset_fabric: planes of the steady case not found");
+      finish_run();
+    end
+    target = header + 2 + draw(main_random, 1000);
+    offset = random_ns(4000);
+    first_segment = expect_case(id);
+    fork
+      send_case(id);
+      begin
+        wait (beats_accepted >= target);
+        #(offset);
+        $display("reset_fabric: s_axis_aresetn at beat %0d of plane %0d, with %0d voxels out",
+                 target - header, plane, segment_position);
+        if (status_error !== 1'b0) begin
+          fail("reset_fabric: status_error set before the reset");
+        end
+        falls = lock_falls;
+        segment_loose = first_segment;
+        fabric_reset(8.0 * ref_period + real'(draw(main_random, 40)));
+      end
+    join
+    if (!master_aborted) begin
+      fail("reset_fabric: the stream was not cut");
+    end
+
+    // Remaining planes from the next header, offered in the first cycle after the reset
+    send_beats(id, resume, case_beat_count[id] - 1);
+    segment = expect_case(restart_id);
+    send_case(restart_id);
+    wait_voxels();
+    drain(1, "restart after s_axis_aresetn");
+    report_segment(first_segment);
+    report_segment(segment);
+    if (lock_falls != falls) begin
+      fail("reset_fabric: pll_locked fell");
+    end
+  endtask
+
+  // Both resets at their minimum length, alone and together, swept over the
+  // first transfer of a stream through the input FIFO
+  task automatic run_reset_min();
+    int   kind;
+    int   step;
+    int   start;
+    real  offset;
+    real  length;
+    int   segment;
+    string label;
+    load_case("restart", restart_id);
+    ready_mode = 0;
+    length = 8.0 * ref_period;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      kind = trial % 3;
+      step = trial / 3;
+      offset = 1.1 * step + 0.37 * kind + random_ns(200);
+      label = $sformatf("reset_min trial %0d, %s %0.3f ns after the first beat", trial,
+                        (kind == 0) ? "rst_n" : (kind == 1) ? "s_axis_aresetn" : "both resets", offset);
+      wait_lock();
+      #(random_ns(8000));
+      start = beats_accepted;
+      fork
+        send_case(restart_id);
+        begin
+          wait (beats_accepted > start);
+          #(offset);
+          case (kind)
+            0: begin
+              master_stop = 1'b1;
+              core_reset(length);
+            end
+            1: fabric_reset(length);
+            default: both_resets(length);
+          endcase
+        end
+      join
+      master_stop = 1'b0;
+
+      // Only both resets together leave no cut packet behind
+      segment = expect_case(restart_id);
+      send_case(restart_id);
+      wait_voxels();
+      drain((kind == 2) ? 0 : -1, label);
+      report_segment(segment);
+    end
+  endtask
+
+  // Stalls on both ports: steady and restart for even seeds, malformed for odd ones
+  task automatic run_soak();
+    int ids [2];
+    int count;
+    if (seed % 2 == 0) begin
+      load_case("steady", ids[0]);
+      load_case("restart", ids[1]);
+      count = 2;
+    end else begin
+      load_case("malformed", ids[0]);
+      count = 1;
+    end
+    ready_mode = 1;
+    stall_percent = 10;
+    stall_longest = 8;
+    for (int index = 0; index < count; index++) begin
+      both_resets(8.0 * ref_period + random_ns(50000));
+      run_case(ids[index]);
+    end
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    main_random = seed_state(1);
+    stall_random = seed_state(2);
+    ready_random = seed_state(3);
+    pll_bypass = test_name == "bypass";
+    $display("test %s, seed %0d, ref_clk %0.3f ns, s_axis_aclk %0.3f ns", test_name, seed,
+             ref_period, fabric_period);
+    power_on_reset();
+
+    case (test_name)
+      "workload": run_workload();
+      "steady": run_steady();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "malformed": run_single("malformed");
+      "edges": run_single("edges");
+      "bypass": run_bypass();
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_min": run_reset_min();
+      "soak": run_soak();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
