@@ -113,10 +113,12 @@ module voxel_port
   end
 
   // Port register
+  // The markers are control outputs, so they clear in reset even though the
+  // register file behind them has no reset.
   always_ff @(posedge port_clk) begin
     vox_data <= head.data;
-    vox_row_end <= head.row_end;
-    vox_vol_end <= head.vol_end;
+    vox_row_end <= rst_n && head.row_end;
+    vox_vol_end <= rst_n && head.vol_end;
     vox_row_y <= head.row_y;
     vox_row_z <= head.row_z;
   end
