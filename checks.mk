@@ -1,0 +1,123 @@
+# Checks of the project's own, beside sign-off
+
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_LEVELS := plane_part map_engine scan_converter
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_pll.v
+
+.PHONY: checks reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check
+checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check
+
+# Four-state reset check of the top RTL
+# A copy of the RTL list with one file swapped shows the check failing.
+RESET_CHECK_RTL ?= $(RTL_scan_converter)
+RESET_CASES := func func_running bypass shift
+
+$(CHECK_DIR)/reset/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RESET_CHECK_RTL) $(MACRO_MODELS) "-v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+	  "-v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v" "-v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
+	  tests/checks/reset_check_tb.sv > $@
+
+reset-check: $(CHECK_DIR)/reset/files.f
+	@failed=0; \
+	for case in $(RESET_CASES); do \
+	  log=$(CHECK_DIR)/reset/$$case.log; \
+	  if $(call four_state_run,$<,reset_check_tb,+case=$$case,$$log) && grep -q '^RESET CHECK PASS' $$log; then \
+	    echo "pass  $$(grep '^RESET CHECK case' $$log)"; \
+	  else \
+	    failed=1; echo "FAIL  reset check, case $$case ($$log)"; grep -E '^(FAIL|RESET CHECK case)' $$log | head -8; \
+	  fi; \
+	done; \
+	test $$failed = 0
+
+# The same check on the top's latest netlist with its blocks. Shift is left
+# out there, because the scan flops take scan data and not the reset.
+RESET_NETLIST_CASES := func func_running bypass
+reset_netlists = $(CHECK_DIR)/scan/scan_converter.v $(CHECK_DIR)/scan/plane_part.v $(CHECK_DIR)/scan/map_engine.v
+
+$(CHECK_DIR)/reset_netlist/files.f: $(reset_netlists) FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_flush.py models $(@D)/cells.v --model-dir $(CELL_MODELS)
+	@printf '%s\n' $(abspath $(@D)/cells.v $(MACRO_MODELS) $(reset_netlists) tests/checks/reset_check_tb.sv) > $@
+
+reset-check-netlist: $(CHECK_DIR)/reset_netlist/files.f
+	@failed=0; \
+	for case in $(RESET_NETLIST_CASES); do \
+	  log=$(CHECK_DIR)/reset_netlist/$$case.log; \
+	  if $(call netlist_run,$<,reset_check_tb,$$log,+case=$$case) && grep -q '^RESET CHECK PASS' $$log; then \
+	    echo "pass  netlist $$(grep '^RESET CHECK case' $$log)"; \
+	  else \
+	    failed=1; echo "FAIL  netlist reset check, case $$case ($$log)"; grep -E '^(FAIL|RESET CHECK case)' $$log | head -8; \
+	  fi; \
+	done; \
+	test $$failed = 0
+
+# SLVT share, from each level's latest layout or else its netlist
+slvt_source = $(firstword $(wildcard $(foreach stage,final.def 5_route.def 4_cts.def 3_place.def 2_floorplan.def 1_synth.v,$(BUILD)/$(1)/$(stage))))
+
+slvt-check:
+	$(PYTHON) scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),$(level)=$(call slvt_source,$(level)))
+
+# Scan flush through every chain of each level's latest stitched layout.
+# The top runs with its blocks' netlists in place, so that its partition
+# chains are flushed through the blocks.
+scan_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 3_place,$(BUILD)/$(1)/$(stage).def)))
+block_lef = $(firstword $(wildcard $(BUILD)/$(1)/$(1).lef $(BUILD)/scan_converter/estimates/$(1).lef))
+scan_netlists_plane_part := $(CHECK_DIR)/scan/plane_part.v
+scan_netlists_map_engine := $(CHECK_DIR)/scan/map_engine.v
+scan_netlists_scan_converter := $(CHECK_DIR)/scan/scan_converter.v $(scan_netlists_plane_part) $(scan_netlists_map_engine)
+scan_block_lefs_scan_converter = $(call block_lef,plane_part) $(call block_lef,map_engine)
+
+$(CHECK_DIR)/scan/%.v: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(call scan_def,$*)" || (echo "FAIL  no stitched layout of $* under $(BUILD)/$*"; false)
+	DEF=$(call scan_def,$*) BLOCK_LEFS="$(scan_block_lefs_$*)" NETLIST=$@ \
+	  timeout 900 openroad -threads 1 -no_init -no_splash -exit scripts/def_netlist.tcl > $(@D)/$*.netlist.log 2>&1 \
+	  || (tail -20 $(@D)/$*.netlist.log; false)
+	@grep '^warning' $(@D)/$*.netlist.log || true
+
+define scan_flush_rules
+.PHONY: scan-flush-$(1)
+scan-flush: scan-flush-$(1)
+scan-flush-$(1): $$(scan_netlists_$(1))
+	$$(PYTHON) scripts/scan_flush.py prepare $(1) $$(scan_netlists_$(1)) --out $$(CHECK_DIR)/scan/$(1) \
+	  --model-dir $$(CELL_MODELS) --models $$(MACRO_MODELS)
+	@rm -f $$(CHECK_DIR)/scan/$(1)/shift.txt
+	$$(call netlist_run,$$(CHECK_DIR)/scan/$(1)/files.f,scan_flush_tb,$$(CHECK_DIR)/scan/$(1)/run.log) \
+	  || (tail -20 $$(CHECK_DIR)/scan/$(1)/run.log; false)
+	$$(PYTHON) scripts/scan_flush.py judge $$(CHECK_DIR)/scan/$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_flush_rules,$(level))))
+
+# Forwarded clock skew at SS and FF, one session a corner, on the routed top.
+# SKEW_ESTIMATE=1 measures the latest placed top on placement estimates.
+SKEW_CORNERS := slow fast
+skew_def = $(if $(SKEW_ESTIMATE),$(call scan_def,scan_converter),$(firstword $(wildcard $(TOP_DIR)/final.def $(TOP_DIR)/5_route.def)))
+skew_spef = $(if $(SKEW_ESTIMATE),,$(wildcard $(TOP_DIR)/5_route.spef))
+block_lib = $(firstword $(wildcard $(BUILD)/$(1)/$(1)_$(2).lib $(TOP_ESTIMATES)/$(1)_$(2).lib))
+
+skew_log = $(CHECK_DIR)/clock_skew_$(1).log
+skew_run = CORNER=$(1) DEF=$(skew_def) SPEF="$(skew_spef)" \
+  BLOCK_LEFS="$(call block_lef,plane_part) $(call block_lef,map_engine)" \
+  BLOCK_LIBS="$(call block_lib,plane_part,$(1)) $(call block_lib,map_engine,$(1))" \
+  timeout 1800 openroad -threads 1 -no_init -no_splash -exit scripts/forwarded_clock_skew.tcl > $(skew_log) 2>&1; \
+  grep -E '^(vox_clk arrival|forwarded clock skew)' $(skew_log) || tail -5 $(skew_log); \
+  grep -q '^forwarded clock skew .* PASS' $(skew_log)
+
+clock-skew-check:
+	@mkdir -p $(CHECK_DIR)
+	@test -n "$(skew_def)" || (echo "FAIL  forwarded clock skew: the top has no routed layout"; false)
+	@test -n "$(SKEW_ESTIMATE)$(skew_spef)" || (echo "FAIL  forwarded clock skew: the top has no extracted parasitics"; false)
+	@failed=0; \
+	$(foreach corner,$(SKEW_CORNERS),{ $(call skew_run,$(corner)); } || failed=1;) \
+	test $$failed = 0
+
+# Channel widths between the plane partitions of the top
+channel_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 3_place 2_floorplan,$(TOP_DIR)/$(stage).def)))
+
+channel-check:
+	@test -n "$(channel_def)" || (echo "FAIL  channel widths: the top has no layout"; false)
+	$(PYTHON) scripts/check_channels.py $(channel_def) $(call block_lef,plane_part)

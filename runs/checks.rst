@@ -1,0 +1,226 @@
+checks
+======
+
+These are the project's own checks beside sign-off, run with ``make checks``
+on the layouts that stood in ``build/`` at the time: the routed partition and
+map engine, and the top after its clock tree. Each was also run once on an
+input with one fault put in by hand, and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+     - figure
+   * - four-state reset (``reset-check``)
+     - top RTL, four cases
+     - FAIL
+     - ``vox_row_end`` and ``vox_vol_end`` unknown in every case
+   * - four-state reset on the netlist (``reset-check-netlist``)
+     - top netlist with both blocks, three cases
+     - FAIL
+     - the same two outputs, nothing else
+   * - SLVT share (``slvt-check``)
+     - ``final.def`` of both blocks, ``4_cts.def`` of the top
+     - pass
+     - 9.2%, 15.2% and 14.7% against 35%
+   * - scan flush (``scan-flush``)
+     - the same layouts, written out as netlists
+     - pass
+     - 2, 2 and 14 chains, every one at its traced length
+   * - forwarded clock skew (``clock-skew-check``)
+     - the routed top
+     - FAIL
+     - the top is not routed yet
+   * - channel widths (``channel-check``)
+     - ``4_cts.def`` of the top
+     - pass
+     - 11.988 um vertical, 10.530 um horizontal
+
+Reset check
+-----------
+
+The testbench in ``tests/checks/`` starts the top RTL with every register
+unknown, pulses ``rst_n`` and ``s_axis_aresetn`` together for 64 ns and
+watches the control outputs from the end of the pulse for 4 us. The PLL model
+stops its output while ``pd`` is high, so the bench holds ``pd`` high to stop
+the PLL without changing the model. The cases are ``func`` with the PLL
+stopped, ``func_running`` with the PLL left free, ``bypass`` and ``shift``,
+each with the PLL stopped except the second. In shift the outputs are checked
+only up to the release of the reset, because every register then loads scan
+data, which the RTL does not model. The core clock is counted at ``vox_clk``.
+
+Every case fails on the same two outputs:
+
+.. code-block:: text
+
+   FAIL at 104.100 ns: vox_row_end is x at the end of the reset pulse
+   FAIL at 104.100 ns: vox_vol_end is x at the end of the reset pulse
+   FAIL at 4104.100 ns: outputs still unknown at the end of the run (mask 0001100)
+   RESET CHECK case=func mode=func pll=stopped core_edges=500 pll_locked=0 tready=1 vox_valid=0 status_error=0
+
+The voxel port register loads its markers from the head of the output FIFO
+during reset, and the FIFO's register file has no reset, so the markers stay
+unknown until the first voxel. A copy of ``voxel_port.sv`` under ``build/``
+that clears the two marker bits while ``rst_n`` is low passed all four cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - core clock edges in 4 us
+     - ``pll_locked``
+     - result
+   * - ``func``
+     - 500
+     - 0
+     - pass
+   * - ``func_running``
+     - 4,045
+     - 1
+     - pass
+   * - ``bypass``
+     - 500
+     - 0
+     - pass
+   * - ``shift``
+     - 400
+     - 0
+     - pass
+
+On top of that copy, a copy of ``clock_switch.sv`` without the asynchronous
+clear of the PLL side failed both functional cases, as the stopped PLL then
+never clears the PLL side's enable:
+
+.. code-block:: text
+
+   FAIL at 108.000 ns: vox_clk is unknown
+   FAIL at 4104.100 ns: vox_clk rose 0 times in 4000 ns after reset
+
+Bypass and shift passed with it, because the static mux gives the core the
+reference clock there. A copy of ``reset_sync.sv`` without its asynchronous
+clear passed every case. Every clock runs during the pulse, so a synchronous
+clear acts too, and this check cannot tell the two apart.
+
+The same bench also runs on the top's latest netlist with both blocks'
+netlists and the kit's cell models, in ``func``, ``func_running`` and
+``bypass``. It shows the same two outputs unknown and nothing else, with the
+same clock edge counts as the RTL. Shift is left out there, since the scan
+flops take ``scan_in`` and not the reset, so their outputs stay unknown until
+the chains are full.
+
+SLVT share
+----------
+
+The share is counted over the standard cells of each level's latest layout,
+with taps, fill and decap cells left out. A copy of the partition's netlist
+with most LVT and RVT buffers, inverters, adders and OR gates changed to SLVT
+gave 66.2% and failed. A missing file and a DEF cut short inside its
+component list also failed.
+
+Scan flush
+----------
+
+Each level's latest stitched DEF is written out as a netlist. The script
+traces every chain from ``scan_in`` to ``scan_out`` through buffers,
+inverters and the blocks' ports, and counts flops and inversions. The
+simulator then shifts random bits through all chains at once with the kit's
+cell models, ``scan_mode`` and ``scan_en`` high, from an unknown start. A
+chain passes when its output equals its input exactly the traced number of
+cycles later, inverted where the traced inversions are odd in number. At the top the blocks'
+netlists stand in for the blocks, so chains 4 to 13 are flushed through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains (flops)
+     - polarity at the output
+   * - ``plane_part``
+     - 1,145 and 1,145
+     - inverted, inverted
+   * - ``map_engine``
+     - 3,969 and 3,968
+     - inverted, not inverted
+   * - ``scan_converter``
+     - 1,628, 1,627, 39 and 1,155 of its own, then the blocks' chains
+     - as traced
+   * - all
+     - 21,546 scan flops, none off a chain
+     -
+
+Zero-delay clock buffers let a flop see its neighbour's new value on the same
+edge, so the run-time copy of the cell models gives flop outputs 10 ps. The
+fabric clock rises a quarter period after the reference clock, so that a link
+from a reference-side flop into a fabric-side one would shift twice.
+
+A copy of the partition's netlist with one scan input moved to a floating net
+failed in both parts:
+
+.. code-block:: text
+
+   FAIL  chain 1: chain 1: broken after 444 flops, net _01640_ in plane_part reaches no scan input or scan output; no pattern comes out
+   FAIL  701 scan flops on no chain, for example sample_words[0]$_DFF_P_, ...
+
+A copy with the clock pin of one chain flop moved to a floating net traced
+clean and failed in the simulation (``chain 0: ... no pattern comes out``).
+A copy of the top with one flop of the fabric chain moved to a leaf of the
+reference clock failed as well:
+
+.. code-block:: text
+
+   FAIL  chain 3: 1155 flops, inverted in the netlist; pattern out after 1154 cycles, inverted
+
+The top's DEF has a net named ``vox_clk`` (the core clock mux output), while
+the port ``vox_clk`` sits on ``vox_clk_forwarded``. DEF keeps the two names
+apart, but in a Verilog netlist they short the mux to the forwarded clock
+buffer, and the first flush of the top failed on every core chain for that
+reason. The netlist script now renames such a net and prints a warning.
+
+Forwarded clock skew
+--------------------
+
+One session per corner reads the top with the blocks' timing views, the
+func constraints and the extracted parasitics, follows every voxel output back
+to its flop and compares the rising-edge arrival at ``vox_clk`` with that at
+the flop's clock pin, late against late and early against early. The top has
+no routed layout yet, so the check fails. On the placed top after its clock
+tree with placement estimates (``SKEW_ESTIMATE=1``), which is not a sign-off
+figure, it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``vox_clk`` late arrival
+     - worst flop late arrival
+     - worst skew
+   * - SS
+     - 465.9 ps
+     - 426.0 ps
+     - 39.8 ps, FAIL
+   * - FF
+     - 292.6 ps
+     - 272.2 ps
+     - 20.4 ps
+
+The difference is the delay of the port buffer that follows the flops' leaf
+net.
+
+Channel widths
+--------------
+
+The four partitions' outlines come from the top's DEF and the partition's
+LEF. Every pair that faces across a channel is measured. A copy of the DEF
+with ``u_plane1`` moved 4 um east failed on its vertical channel (15.988 um).
+
+Not checked
+-----------
+
+The reset check on the netlist failed only on the two marker outputs that
+also fail on the RTL, and was not tried on a fault of its own. The scan flush
+does not see a link from a fabric-side flop into a reference-side one, nor a
+chain that mixes the core and reference clocks, since the core runs on the
+reference clock in shift. The forwarded clock skew has no figure on extracted
+parasitics until the top is routed.
