@@ -1,0 +1,55 @@
+"""Stream a routed DEF to GDS with the kit's cell layouts merged in."""
+
+import argparse
+import glob
+import os
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("gds_file")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    technology = db.Technology()
+    technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+    options = technology.load_layout_options
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x64", "fakeram7_128x64")]
+    options.lefdef_config.lef_files = lefs
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(arguments.def_file, options)
+    top = layout.top_cell()
+
+    # Cell layouts replace the LEF abstracts. The SRAMs have no layout in the
+    # kit and keep their abstract, pins and obstructions.
+    cells = db.Layout()
+    for path in sorted(glob.glob(os.path.join(platform, "gds", "*.gds"))):
+        cells.read(path)
+    replaced = 0
+    missing = []
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() == top.cell_index():
+            continue
+        source = cells.cell(cell.name)
+        if source is None:
+            missing.append(cell.name)
+            continue
+        cell.clear()
+        cell.copy_tree(source)
+        replaced += 1
+    unexpected = [name for name in missing if not name.startswith(("fakeram", "VIA", "via")) and "_VIA" not in name]
+    print(f"{replaced} cells from the kit's GDS, kept as abstracts: {sorted(set(missing) - set(unexpected))[:8]}")
+    if unexpected:
+        raise SystemExit(f"cells without a layout: {unexpected[:10]}")
+    layout.write(arguments.gds_file)
+
+
+if __name__ == "__main__":
+    main()

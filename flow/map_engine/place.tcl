@@ -1,0 +1,5 @@
+# Map engine placement
+
+source flow/lib/setup.tcl
+source flow/map_engine/setup.tcl
+source flow/lib/place.tcl

@@ -1,0 +1,33 @@
+# Map engine settings, by stage of the flow
+
+set level map_engine
+
+# Floorplan
+# The engine fills a strip beside the top's input logic, so the core keeps
+# the planned 85 by 45 shape at any netlist size.
+set target_utilization 0.60
+set core_aspect [expr {85.0 / 45.0}]
+set core_margin 1.08
+set pin_layer M4
+set pin_edge right
+
+# Power grid
+set top_power_layer M5
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Scan
+set scan_chains 2
+set scan_route out_and_back
+
+# Placement
+set place_density 0.75
+
+# Clock tree
+# SLVT buffers keep the insertion delay short, because the 5% derates on the
+# tree come off every port budget twice, once for setup and once for hold.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set hold_margin 4

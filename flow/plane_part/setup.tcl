@@ -1,0 +1,32 @@
+# Plane partition settings, by stage of the flow
+
+set level plane_part
+
+# Floorplan
+set target_utilization 0.54
+set core_margin 1.08
+set macro_keepout 1.08
+set macro_channel 10.0
+set pin_layer M5
+set pin_edge top
+
+# Power grid
+set top_power_layer M6
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan
+set scan_chains 2
+set scan_route across
+
+# Placement
+set place_density 0.70
+
+# Clock tree
+# SLVT buffers keep the insertion delay short, because the 5% derates on the
+# tree come off every port budget twice, once for setup and once for hold.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set hold_margin 4

@@ -1,0 +1,176 @@
+# Top level floorplan
+
+source flow/lib/setup.tcl
+source flow/scan_converter/setup.tcl
+read_verilog build/scan_converter/1_synth.v
+link_design scan_converter
+read_constraints scan_converter
+source flow/scan/swap.tcl
+
+proc grid_floor {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+proc grid_ceil {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+proc master_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  list [dbu_to_um [$master getWidth]] [dbu_to_um [$master getHeight]]
+}
+
+# Outline
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros by role
+set partitions [lsort -dictionary [instances_of plane_part]]
+set engine [instances_of map_engine]
+set table [instances_of fakeram7_128x64]
+set pll [instances_of imaging_pll]
+if {[llength $partitions] != 4 || [llength $engine] != 1 || [llength $table] != 1 || [llength $pll] != 1} {
+  error "expected four partitions, one map engine, one elevation table and one PLL"
+}
+lassign [master_size [lindex $partitions 0]] partition_width partition_height
+lassign [master_size $engine] engine_width engine_height
+lassign [master_size $table] table_width table_height
+lassign [master_size $pll] pll_width pll_height
+
+# Partition block
+# The block sits against the core's south edge and leaves the east strip
+# free. The horizontal channel takes what the north strip leaves of the
+# outline, on whole rows and at most the channel limit. With 113.13 um
+# partitions that is 270 - 32 - 1.08 - 2 * 113.13 = 10.66 um, so 10.53 um
+# (39 rows), and the north strip comes out at 32.13 um.
+set east_x [grid_floor [expr {$core_right - $east_strip - $partition_width}] $block_x_grid]
+set west_x [grid_ceil [expr {$east_x - $partition_channel_limit - $partition_width}] $block_x_grid]
+set vertical_channel [expr {$east_x - $west_x - $partition_width}]
+set room [expr {$die_height - $north_strip_min - $core_bottom - 2 * $partition_height}]
+set horizontal_channel [grid_floor [expr {min($room, $partition_channel_limit)}] $row_height]
+set south_y $core_bottom
+set north_y [expr {$south_y + $partition_height + $horizontal_channel}]
+set north_strip [expr {$die_height - $north_y - $partition_height}]
+if {$horizontal_channel <= 0 || $north_strip < $north_strip_min} {
+  error "partitions of $partition_width x $partition_height do not fit the outline"
+}
+puts [format "channels %.3f um vertical, %.3f um horizontal, north strip %.3f um" \
+  $vertical_channel $horizontal_channel $north_strip]
+
+# South row as drawn, north row mirrored about the x axis, so that every
+# partition's pin edge faces the horizontal channel.
+set placements [list \
+  [lindex $partitions 0] $west_x $south_y R0 \
+  [lindex $partitions 1] $east_x $south_y R0 \
+  [lindex $partitions 2] $west_x $north_y MX \
+  [lindex $partitions 3] $east_x $north_y MX]
+
+# Map engine
+# Its window pins sit at the middle of its east edge, so the engine is
+# centred on the horizontal channel and feeds its west end. The y grid of
+# 2.16 um keeps its M4 pins on the top's M4 tracks and on whole rows.
+set channel_middle [expr {$south_y + $partition_height + $horizontal_channel / 2}]
+set engine_x [grid_floor [expr {$west_x - $engine_gap - $engine_width}] $block_x_grid]
+set engine_y [grid_floor [expr {$channel_middle - $engine_height / 2}] 2.16]
+if {$engine_x < $core_left} { error "a map engine of $engine_width um does not fit the west strip" }
+lappend placements $engine $engine_x $engine_y R0
+
+# Elevation table
+# Flush with the core's east edge, pins facing west into the combine, with
+# its top at the south partitions' top so that the channel's east mouth
+# stays free for the combine.
+set table_x [grid_floor [expr {$core_right - $table_width}] $site_width]
+set table_y [grid_floor [expr {$south_y + $partition_height - $table_height}] 2.16]
+lappend placements $table $table_x $table_y R0
+
+# PLL
+# Against the north core edge above the vertical channel, pins facing south
+# toward the clock root.
+set pll_x [grid_floor [expr {$west_x + $partition_width + $vertical_channel / 2 - $pll_width / 2}] $block_x_grid]
+set pll_y [expr {$core_bottom + [grid_floor [expr {$core_top - $pll_height - $core_bottom}] $row_height]}]
+lappend placements $pll $pll_x $pll_y R0
+
+foreach {name x y orientation} $placements {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Keep-outs
+# The PLL's 5 um keep-out is its own halo, wider than the 1.08 um that the
+# other macros get. Row pieces under 14 um, as in the vertical channel,
+# would get no tap and go.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo [expr {round($pll_halo * $dbu)}]
+odb::dbBox_create [[ord::get_db_block] findInst $pll] $halo $halo $halo $halo
+set pll_keepout [list [expr {$pll_x - $pll_halo}] [expr {$pll_y - $pll_halo}] \
+  [expr {$pll_x + $pll_width + $pll_halo}] $core_top]
+create_blockage -region $pll_keepout
+
+cut_rows -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width 14
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+source flow/scan_converter/power.tcl
+
+# Pins
+# Stream on the west edge and the voxel port on the east edge, level with
+# the channel's east mouth where the combine and output FIFO sit. The
+# reference clock and lock enter on the north edge just west of the PLL's
+# keep-out, and the static and test pins on the south edge of the west
+# strip.
+set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {vox_*}] -region right:[expr {$north_y - 5}]-[expr {$north_y + $voxel_pin_span}]
+set_io_pin_constraint -pin_names [get_ports {ref_clk pll_locked}] \
+  -region top:[expr {$pll_x - $pll_halo - 16}]-[expr {$pll_x - $pll_halo - 2}]
+
+# The partitions' chains, bits 6 and up, reach the partitions through the
+# vertical channel, so their pins sit on the south edge below it.
+set partition_scan {}
+set west_scan {}
+for {set bit 0} {$bit < [llength [get_ports scan_in*]]} {incr bit} {
+  if {$bit >= 6} { set group partition_scan } else { set group west_scan }
+  lappend $group "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set_io_pin_constraint -pin_names [get_ports $partition_scan] \
+  -region bottom:[expr {$west_x + $partition_width + 1}]-[expr {$east_x - 1}]
+set_io_pin_constraint -pin_names [get_ports [concat {rst_n pll_bypass scan_mode scan_en status_error} $west_scan]] \
+  -region bottom:[expr {$core_left + 4}]-[expr {$engine_x + $engine_width}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# Placement regions
+# The clock switch and the static mux form the root of the core tree. They
+# sit just south of the PLL's keep-out, above the vertical channel where
+# the trunk starts. The voxel port's own flops stay beside their pins, and
+# the combine and the output FIFO in the east strip between the elevation
+# table and those pins.
+set block [ord::get_db_block]
+set pin_ys {}
+foreach port [get_ports {vox_*}] {
+  lappend pin_ys [dbu_to_um [[[$block findBTerm [get_full_name $port]] getBBox] yMin]]
+}
+set root_box [list [expr {$west_x + $partition_width}] [expr {$north_y + $partition_height + $block_halo}] \
+  $east_x [expr {$pll_y - $pll_halo}]]
+set port_box [list [expr {$core_right - $port_flop_reach}] [expr {[tcl::mathfunc::min {*}$pin_ys] - $port_flop_reach}] \
+  $core_right [expr {[tcl::mathfunc::max {*}$pin_ys] + $port_flop_reach}]]
+set east_boxes [list [list [expr {$east_x + $partition_width + $block_halo}] $table_y \
+  $core_right [expr {$north_y + $voxel_pin_span}]]]
+foreach {region_name boxes patterns} [list \
+    clock_root [list $root_box] {u_clock_switch.* u_clock_mux.*} \
+    voxel_port [list $port_box] {u_voxel_port.vox_*} \
+    voxel_side $east_boxes {u_voxel_port.* u_combine.*}] {
+  set region [odb::dbRegion_create $block $region_name]
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+  }
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { $region addInst $inst; incr members; break }
+    }
+  }
+  puts "region $region_name: $members cells"
+}
+
+report_design_area
+run_hook floorplan
+save_stage scan_converter 2_floorplan 1

@@ -1,0 +1,41 @@
+# Top level placement
+
+source flow/lib/setup.tcl
+source flow/scan_converter/setup.tcl
+open_stage scan_converter 2_floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook place
+
+# First placement, then chains by location
+global_placement -timing_driven -density $place_density
+source flow/scan_converter/stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+detailed_placement
+save_stage scan_converter 3_gplace 1
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Timing repair
+# Setup at the slow corner, hold at both. The clocks are still ideal, so
+# hold repair here covers only the SRAM inputs and the scan links.
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+set reports build/scan_converter
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} > $reports/3_place.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/3_place.hold.rpt
+
+set stage 3_place
+source flow/scan_converter/boundary.tcl
+save_stage scan_converter 3_place 1

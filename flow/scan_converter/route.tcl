@@ -1,0 +1,30 @@
+# Top level global route and repair
+
+source flow/lib/setup.tcl
+source flow/scan_converter/setup.tcl
+open_stage scan_converter 4_cts
+set ::clock_tree_built 1
+read_constraints scan_converter
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook route
+
+global_route -verbose -allow_congestion -congestion_report_file build/scan_converter/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} > build/scan_converter/5_1_grt.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > build/scan_converter/5_1_grt.hold.rpt
+set stage 5_1_grt
+source flow/scan_converter/boundary.tcl
+save_stage scan_converter 5_1_grt

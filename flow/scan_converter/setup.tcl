@@ -1,0 +1,78 @@
+# Top level settings, by stage of the flow
+
+set level scan_converter
+
+# Block views
+# The blocks' own views from their routed layouts are used as soon as they
+# exist. Until then the top runs on estimates that block_views.tcl writes
+# from the blocks' placed databases, with ideal clocks like the top's own
+# placement.
+set block_names {plane_part map_engine}
+foreach name $block_names {
+  set view_dir build/$name
+  if {![file exists $view_dir/$name.lef]} { set view_dir build/scan_converter/estimates }
+  set block_view($name) $view_dir
+  read_lef $view_dir/$name.lef
+  foreach corner {slow fast} { read_liberty -corner $corner $view_dir/${name}_$corner.lib }
+}
+read_lef macros/imaging_pll.lef
+foreach {corner tag} {slow ss fast ff} { read_liberty -corner $corner macros/imaging_pll_$tag.lib }
+
+# Floorplan
+# The outline is exactly 3:2 and lands on the site and row grid, with
+# 405 um = 7500 sites of 0.054 um and 270 um = 1000 rows of 0.27 um.
+set die_width 405.0
+set die_height 270.0
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+
+# Partitions stand on a grid of 0.432 um in x (eight sites, nine M5
+# tracks) so that their M5 pins land on the top's tracks, and on whole
+# rows in y.
+set block_x_grid 0.432
+set partition_channel_limit 12.0
+set north_strip_min 32.0
+# The east strip is as wide as the rule that its cells stay within 30 um
+# of the east pins allows: 28.4 um from the core edge, 29.5 um from the die
+# edge once the partitions are on their grid. The planned 25 um left the
+# combine's adders in the channel's east mouth, where the partial sums
+# arrive, and global routing overflowed there.
+set east_strip 28.4
+set engine_gap 8.0
+set block_halo 1.08
+set pll_halo 5.0
+set voxel_pin_span 60.0
+set port_flop_reach 10.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.376
+set m6_width 0.288
+set m6_pitch 9.6
+set m7_width 0.544
+set m7_pitch 10.24
+set m8_width 1.6
+set m8_pitch 20.0
+set m9_width 1.6
+set feed_pitch 40.0
+
+# Routing
+# M8 and M9 carry only power.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.60
+
+# Clock tree
+# The same SLVT buffers as in the blocks, whose views already count their
+# own trees, so that the top's share of each boundary path stays short.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30
+set hold_margin 4
+set forward_buffer BUFx4_ASAP7_75t_SL

@@ -1,0 +1,72 @@
+# Top level: block views, synthesis, floorplan, placement, clock tree and global route
+
+TOP_DIR := $(BUILD)/scan_converter
+TOP_SDC := constraints/scan_converter.sdc
+TOP_SETUP := $(FLOW_LIB) flow/scan_converter/setup.tcl $(TOP_SDC) $(wildcard tools/hooks/*.tcl)
+TOP_ESTIMATES := $(TOP_DIR)/estimates
+RTL_scan_converter ?= $(call design_files,scan_converter)
+
+.PHONY: scan_converter-views scan_converter-synth scan_converter-floorplan scan_converter-place scan_converter-clock scan_converter-grt scan_converter-picture
+scan_converter-synth: $(TOP_DIR)/1_synth.v
+scan_converter-floorplan: $(TOP_DIR)/2_floorplan.odb
+scan_converter-place: $(TOP_DIR)/3_place.odb
+scan_converter-clock: $(TOP_DIR)/4_cts.odb
+scan_converter-grt: $(TOP_DIR)/5_1_grt.odb
+
+# Block views
+# A block's own views, once its layout has written them, replace the
+# estimates made here from its latest placement, one corner a session.
+view_corners := slow typical fast
+define estimate_rules
+$(TOP_ESTIMATES)/$(1)_$(2).lib: $$($(1)_DIR)/3_place.odb flow/scan_converter/block_views.tcl $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$(2) VIEW_DIR=$$(@D) $$(LAYOUT) flow/scan_converter/block_views.tcl > $$(@D)/$(1)_$(2).log 2>&1 || (tail -20 $$(@D)/$(1)_$(2).log; false)
+endef
+$(foreach level,plane_part map_engine,$(foreach corner,$(view_corners),$(eval $(call estimate_rules,$(level),$(corner)))))
+$(TOP_ESTIMATES)/%.lef: $(TOP_ESTIMATES)/%_slow.lib ;
+
+block_views = $(if $(wildcard $(BUILD)/$(1)/$(1).lef), \
+  $(wildcard $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_*.lib), \
+  $(TOP_ESTIMATES)/$(1).lef $(foreach corner,$(view_corners),$(TOP_ESTIMATES)/$(1)_$(corner).lib))
+TOP_BLOCK_VIEWS = $(call block_views,plane_part) $(call block_views,map_engine)
+scan_converter-views: $(TOP_BLOCK_VIEWS)
+
+# Synthesis at the slow corner, with the blocks and the PLL as black boxes
+# given by their slow views
+TOP_BLACK_BOXES = $(filter %_slow.lib,$(TOP_BLOCK_VIEWS)) macros/imaging_pll_ss.lib
+TOP_RTL = $(filter-out rtl/plane_part.sv rtl/map_engine.sv,$(RTL_scan_converter))
+$(TOP_DIR)/stamps/synth: FORCE $(TOP_BLOCK_VIEWS)
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_BLACK_BOXES) flow/lib/kit.tcl tools/synth.tcl)
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
+	BLACK_BOX_LIBS="$(TOP_BLACK_BOXES)" $(SYNTHESIZE) scan_converter $(@D) $(TOP_RTL) > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; false)
+
+# Floorplan, scan swap and power grid, with the feed points for sign-off
+$(TOP_DIR)/stamps/floorplan: FORCE $(TOP_DIR)/1_synth.v
+	$(call stamp,$(TOP_DIR)/1_synth.v $(TOP_SETUP) $(TOP_BLOCK_VIEWS) flow/scan_converter/floorplan.tcl flow/scan_converter/power.tcl flow/scan/swap.tcl)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	$(LAYOUT) flow/scan_converter/floorplan.tcl > $(@D)/2_floorplan.log 2>&1 || (tail -20 $(@D)/2_floorplan.log; false)
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_floorplan.odb
+
+# Placement, the top's own chains and repair
+$(TOP_DIR)/stamps/place: FORCE $(TOP_DIR)/2_floorplan.odb
+	$(call stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_SETUP) flow/scan_converter/place.tcl flow/scan_converter/stitch.tcl flow/scan_converter/boundary.tcl)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
+	$(LAYOUT) flow/scan_converter/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; false)
+$(TOP_DIR)/3_gplace.odb: $(TOP_DIR)/3_place.odb
+
+# Clock tree, the forwarded clock and repair against it
+$(TOP_DIR)/stamps/clock: FORCE $(TOP_DIR)/3_place.odb
+	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_SETUP) flow/scan_converter/clock.tcl flow/scan_converter/boundary.tcl)
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/clock
+	$(LAYOUT) flow/scan_converter/clock.tcl > $(@D)/4_cts.log 2>&1 || (tail -20 $(@D)/4_cts.log; false)
+
+# Global route and repair, with the congestion report
+$(TOP_DIR)/stamps/grt: FORCE $(TOP_DIR)/4_cts.odb
+	$(call stamp,$(TOP_DIR)/4_cts.odb $(TOP_SETUP) flow/scan_converter/route.tcl flow/scan_converter/boundary.tcl)
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/grt
+	$(LAYOUT) flow/scan_converter/route.tcl > $(@D)/5_1_grt.log 2>&1 || (tail -20 $(@D)/5_1_grt.log; false)
+
+# Picture of the placement
+scan_converter-picture: $(TOP_DIR)/3_place.odb
+	DEF=$(TOP_DIR)/3_place.def PNG=$(TOP_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/scan_converter/picture.tcl > $(TOP_DIR)/picture.log 2>&1

@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of a level's flow. WNS, TNS and hold are the layout tool's
+own figures at the stage reached, with setup at SS and hold at SS and FF, on
+placement estimates up to the clock tree and on extracted wires after routing.
+They rest on the SRAMs' typical-only timing view under a 10% derate, so they
+are estimates. Where sign-off timed the same layout (``signoff run --only
+slack,clocks,electrical``), its setup and hold figures follow in brackets.
+Area is the cell and macro area and its share of the core. The records beside
+this file explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``plane_part_channels``
+     - ``plane_part`` (stand-in netlist)
+     - placement, stopped at the legality check
+     - 40.6
+     - 0
+     - 0.7
+     - not routed
+     - not routed
+     - 8,277 um2, 55%
+   * - ``plane_part_place``
+     - ``plane_part``
+     - placement
+     - 29.6
+     - 0
+     - 3.0
+     - not routed
+     - not routed
+     - 8,292 um2, 55%
+   * - ``plane_part_route``
+     - ``plane_part``, first routed
+     - detailed route, views, GDS
+     - 10.0 (sign-off 10.1)
+     - 0
+     - 5.6 (sign-off 3.8)
+     - 0
+     - 0
+     - 8,349 um2, 55%
+   * - ``plane_part_route``
+     - ``plane_part``, port buffers, M5 at 2.688 um
+     - detailed route, views, GDS
+     - 11.5 (sign-off 17.3)
+     - 0
+     - 7.5 (sign-off 5.6)
+     - 0
+     - 0
+     - 8,359 um2, 55%
+   * - ``map_engine_place``
+     - ``map_engine``, first RTL
+     - clock tree
+     - -85.3
+     - -16,402
+     - 0.9
+     - not routed
+     - not routed
+     - 4,764 um2, 64%
+   * - ``map_engine_clock_tree``
+     - ``map_engine``, SLVT tree
+     - detailed route, views, GDS
+     - -0.3
+     - -0.6
+     - -3.4
+     - 0
+     - 0
+     - 5,038 um2, 64%
+   * - ``map_engine_clock_tree``
+     - ``map_engine``, port buffers
+     - detailed route, views, GDS
+     - -18.5 (sign-off -20.6)
+     - -18.5 (sign-off -35.1)
+     - 4.2 (sign-off 6.7)
+     - 0
+     - 0
+     - 5,075 um2, 64%
