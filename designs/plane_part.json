@@ -70,7 +70,9 @@
       "+test=bypass",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=soak +seed=2",
+      "+test=soak +seed=3"
     ],
     "instance": "dut.u_plane0"
   },

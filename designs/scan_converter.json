@@ -82,7 +82,9 @@
       "+test=bypass",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=soak +seed=2",
+      "+test=soak +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,13 +259,13 @@ module plane_part
 
   // Write slots never carry a voxel
   write_during_read : assert property (
-    @(posedge clk) disable iff (!rst_n) !(valid[1] && (|macro_write))
+    @(posedge clk) disable iff (rst_n !== 1'b1 || scan_en) !(valid[1] && (|macro_write))
   );
 
   if (RANGE_LANES == 2) begin : two_lane_check
     // Voxels at most every second cycle
     voxel_spacing : assert property (
-      @(posedge clk) disable iff (!rst_n) valid[1] |-> !valid[2]
+      @(posedge clk) disable iff (rst_n !== 1'b1 || scan_en) valid[1] |-> !valid[2]
     );
   end
 

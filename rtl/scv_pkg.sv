@@ -1,4 +1,4 @@
-// Shared sizes of the scan converter
+// Common sizes of the scan converter
 package scv_pkg;
 
   // range filters per plane partition: 4 (one voxel a cycle) or 2 (one every two cycles)

@@ -138,7 +138,7 @@ module clocking_tb;
     end
   end
 
-  // Helpers
+  // Tasks
   task automatic check(input bit condition, input string what);
     checks++;
     if (!condition) begin
