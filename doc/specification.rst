@@ -546,9 +546,17 @@ up to the next start of packet, which is the first beat after the reset.
 Everything already past the FIFO continues. ``s_axis_tready`` is low until
 both sides are out of reset.
 
-Each FIFO word carries a start-of-packet bit, set when the previous accepted
-beat had ``s_axis_tlast`` or when it is the first beat after
-``s_axis_aresetn``.
+A domain enters reset at most three rising edges of its own clock after the
+reset input falls, and leaves it three edges after the input rises. So
+``s_axis_tready`` is low from the third ``s_axis_aclk`` edge after either
+reset asserts, and ``vox_valid`` from the third core edge after ``rst_n``
+asserts.
+
+The input FIFO holds 16 words. Each word carries a start-of-packet bit, set
+when the previous accepted beat had ``s_axis_tlast`` or when it is the first
+beat after ``s_axis_aresetn``. Beats that the parser drops while it looks for
+the next start of packet after a reset do not set ``status_error``.
+``s_axis_aresetn`` does not clear ``status_error``.
 
 Scan
 ----
