@@ -93,7 +93,9 @@ module packet_parser (
   // Packet and loop registers
   logic [5:0]  header_plane;
   logic        header_last;
-  logic [3:0]  packet_type;
+  logic        plane_packet;
+  logic        range_packet;
+  logic        elevation_packet;
   logic [6:0]  plane_index;
   logic [6:0]  plane_index_next;
   logic [6:0]  loop_end;
@@ -409,10 +411,10 @@ module packet_parser (
         if (cut) begin
           error = 1'b1;
           state_next = HEADER;
-        end else if (word_valid && (refill_room || (packet_type == TYPE_ELEVATION))) begin
+        end else if (word_valid && (refill_room || elevation_packet)) begin
           word_take = 1'b1;
-          elevation_write = packet_type == TYPE_ELEVATION;
-          refill_push = packet_type != TYPE_ELEVATION;
+          elevation_write = elevation_packet;
+          refill_push = !elevation_packet;
           beat_count_next = beat_count + 10'd1;
           if (word_last || last_kernel_beat) begin
             error = !(word_last && last_kernel_beat);
@@ -429,13 +431,13 @@ module packet_parser (
 
   // Refill word
   always_comb begin
-    if (packet_type == TYPE_PLANE) begin
+    if (plane_packet) begin
       refill_partitions = 4'b0001 << header_plane[1:0];
       refill_bank = {1'b0, beat_count[0], beat_count[5:4]};
       refill_address = {header_plane[2], beat_count[9:6], beat_count[3:1]};
     end else begin
       refill_partitions = 4'b1111;
-      refill_bank = (packet_type == TYPE_RANGE) ? RANGE_TABLE : AZIMUTH_TABLE;
+      refill_bank = range_packet ? RANGE_TABLE : AZIMUTH_TABLE;
       refill_address = {1'b0, beat_count[6:0]};
     end
   end
@@ -461,7 +463,9 @@ module packet_parser (
     if (header_capture) begin
       header_plane <= header_index;
       header_last <= word_last;
-      packet_type <= header_type;
+      plane_packet <= header_type == TYPE_PLANE;
+      range_packet <= header_type == TYPE_RANGE;
+      elevation_packet <= header_type == TYPE_ELEVATION;
     end
   end
 
@@ -606,7 +610,7 @@ module packet_parser (
       ring_load_slot <= load_slot;
       ring_load_missing <= load_missing_now;
     end
-    if (packet_type == TYPE_ELEVATION) begin
+    if (elevation_packet) begin
       elev_addr <= beat_count[6:0];
       elev_data <= word_data;
     end
@@ -614,17 +618,17 @@ module packet_parser (
 
   // Changes between volumes only
   elevation_idle : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     elevation_write |-> (volumes_in_flight == 3'd0)
   );
 
   pll_idle : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pll_raise |-> (volumes_in_flight == 3'd0)
   );
 
   volume_count : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     vol_done_seen |-> ((volumes_in_flight != 3'd0) || config_start)
   );
 

@@ -100,12 +100,12 @@ module refill_control (
 
   // Write slot checks
   slot_after_grant : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (fill_en != 4'b0000) |-> $past(fill_grant)
   );
 
   push_with_room : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     word_push |-> queue_room
   );
 

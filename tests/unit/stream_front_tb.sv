@@ -285,33 +285,54 @@ module stream_front_tb;
   logic rst_n;
   logic core_clear_n;
 
-  reset_sync u_fabric_stream_reset (
-    .clk       (s_axis_aclk),
-    .rst_in_n  (chip_aresetn),
-    .scan_mode (1'b0),
-    .rst_out_n (fabric_rst_n)
-  );
+  // Reset synchronizers as the top builds them: two flops that clear at once
+  // and release on the clock, then one plain flop
+  logic [1:0] fabric_stream_hold;
+  logic [1:0] fabric_core_hold;
+  logic [1:0] core_core_hold;
+  logic [1:0] core_stream_hold;
 
-  reset_sync u_fabric_core_reset (
-    .clk       (s_axis_aclk),
-    .rst_in_n  (chip_rst_n),
-    .scan_mode (1'b0),
-    .rst_out_n (fabric_clear_n)
-  );
+  always @(posedge s_axis_aclk or negedge chip_aresetn) begin
+    if (!chip_aresetn) begin
+      fabric_stream_hold <= 2'b00;
+    end else begin
+      fabric_stream_hold <= {fabric_stream_hold[0], 1'b1};
+    end
+  end
 
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (chip_rst_n),
-    .scan_mode (1'b0),
-    .rst_out_n (rst_n)
-  );
+  always @(posedge s_axis_aclk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      fabric_core_hold <= 2'b00;
+    end else begin
+      fabric_core_hold <= {fabric_core_hold[0], 1'b1};
+    end
+  end
 
-  reset_sync u_core_stream_reset (
-    .clk       (clk),
-    .rst_in_n  (chip_aresetn),
-    .scan_mode (1'b0),
-    .rst_out_n (core_clear_n)
-  );
+  always @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      core_core_hold <= 2'b00;
+    end else begin
+      core_core_hold <= {core_core_hold[0], 1'b1};
+    end
+  end
+
+  always @(posedge clk or negedge chip_aresetn) begin
+    if (!chip_aresetn) begin
+      core_stream_hold <= 2'b00;
+    end else begin
+      core_stream_hold <= {core_stream_hold[0], 1'b1};
+    end
+  end
+
+  always @(posedge s_axis_aclk) begin
+    fabric_rst_n <= fabric_stream_hold[1];
+    fabric_clear_n <= fabric_core_hold[1];
+  end
+
+  always @(posedge clk) begin
+    rst_n <= core_core_hold[1];
+    core_clear_n <= core_stream_hold[1];
+  end
 
   // Device under test
   logic [63:0] s_axis_tdata;
@@ -893,8 +914,8 @@ module stream_front_tb;
 
   task automatic check_phase(string name);
     wait_drained();
-    if (model.fills.size() || model.rings.size() || model.configs.size()
-        || model.elevations.size() || model.plls.size()) begin
+    if ((model.fills.size() != 0) || (model.rings.size() != 0) || (model.configs.size() != 0)
+        || (model.elevations.size() != 0) || (model.plls.size() != 0)) begin
       fail($sformatf("%s: %0d fills, %0d ring events, %0d config writes, %0d elevation writes, %0d PLL requests left",
                      name, model.fills.size(), model.rings.size(), model.configs.size(),
                      model.elevations.size(), model.plls.size()));
@@ -1126,7 +1147,7 @@ module stream_front_tb;
       reset_both();
       valid_percent = 50 + $urandom % 51;
       grant_percent = 10 + $urandom % 91;
-      free_latency = ($urandom % 2) ? 24 : 2;
+      free_latency = (($urandom % 2) != 0) ? 24 : 2;
       ready_latency = 1 + $urandom % 4;
       send_random(40, 15);
       check_phase($sformatf("random %0d", round));
@@ -1137,7 +1158,7 @@ module stream_front_tb;
       reset_both();
       valid_percent = 60 + $urandom % 41;
       grant_percent = 20 + $urandom % 81;
-      free_latency = ($urandom % 2) ? 24 : 2;
+      free_latency = (($urandom % 2) != 0) ? 24 : 2;
       ready_latency = 1 + $urandom % 4;
       send_random(12, 10);
       random_reset(round % 3);
