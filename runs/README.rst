@@ -85,3 +85,57 @@ this file explain the runs that decided something.
      - 0
      - 0
      - 5,075 um2, 64%
+   * - ``top_floorplan``
+     - ``scan_converter`` (routed block views)
+     - floorplan and power grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 74,774 um2, 69%
+   * - ``top_place_estimates``
+     - ``scan_converter`` (block estimates)
+     - placement
+     - 39.1
+     - 0
+     - 0.8
+     - not routed
+     - not routed
+     - 69,119 um2, 64%
+   * - ``top_place``
+     - ``scan_converter`` (routed block views)
+     - placement
+     - 52.5
+     - 0
+     - 0.2
+     - not routed
+     - not routed
+     - 75,001 um2, 70%
+   * - ``top_clock``
+     - ``scan_converter`` (routed block views)
+     - clock tree
+     - 1.3
+     - 0
+     - 4.2
+     - not routed
+     - not routed
+     - 75,135 um2, 70%
+   * - ``top_route``
+     - ``scan_converter`` (routed block views, stand-in clock mux)
+     - global route
+     - -19.9
+     - -148
+     - -9.4
+     - 4,890
+     - 48,381 after one round
+     - 75,274 um2, 70%
+   * - ``top_route`` (synthesized top)
+     - ``scan_converter`` (routed block views)
+     - global route
+     - -0.7
+     - -0.7
+     - 6.9
+     - 4,462
+     - 45,119 after one round
+     - 75,198 um2, 70%

@@ -21,17 +21,21 @@ land on the top's tracks.
      - 405 x 270 um (7500 sites x 1000 rows), core 1.08 um inside
    * - partitions
      - ``u_plane0``, ``u_plane1`` at y = 1.08 um (R0), ``u_plane2``,
-       ``u_plane3`` at y = 124.74 um (MX), x = 88.99 and 239.76 um
+       ``u_plane3`` at y = 124.74 um (MX), x = 85.97 and 236.74 um
    * - channels
      - 11.99 um vertical, 10.53 um horizontal
    * - east strip
-     - 25.38 um, elevation table flush with the core's east edge
+     - 28.40 um from the core edge, 29.48 um from the die edge, elevation
+       table flush with the core's east edge
+   * - map engine
+     - 66.69 x 124.2 um at x = 11.23 um, centred on the horizontal channel,
+       8 um west of the partitions
    * - PLL
-     - x = 219.46 um, top edge 0.25 um below the core's north edge, pins
+     - x = 216.43 um, top edge 0.25 um below the core's north edge, pins
        south, 5 um keep-out, 5.80 um from the keep-out to the north
        partitions
    * - rows
-     - 1443 after cutting, 1553 taps at 25 um, no row piece under 14 um
+     - 1443 after cutting, 1938 taps at 25 um, no row piece under 14 um
 
 The grid has M1/M2 rails, M5/M6 straps in the top's own rows, M6 straps
 over the map engine joined to its M5 straps, M7 over everything, and an
@@ -47,7 +51,7 @@ while the grid is built. Afterwards, the grid check reported:
    [INFO PSM-0040] All shapes on net VDDPLL are connected.
    [INFO PSM-0040] All shapes on net VSSPLL are connected.
 
-The feed points are 69 for VDD and 59 for VSS, in a checkerboard of 20 um
+The feed points are 68 for VDD and 59 for VSS, in a checkerboard of 20 um
 steps on the M9 straps, plus one point for each net of the PLL pair on the
 north end of its strap. They are written to
 ``build/scan_converter/power_sources.toml`` for the sign-off power
@@ -55,5 +59,8 @@ settings. No partition or map engine signal pin lies within 0.3 um of a
 core strap on its own layer. The M5 straps in the horizontal channel stop
 2.1 um short of the partition edges, which leaves room for pin access.
 
+The east strip was first the planned 25 um. ``top_route`` explains why it
+is now as wide as the 30 um rule for the east pins allows, and why the
+east end of the horizontal channel carries a soft placement blockage.
+
 Static IR drop was not analysed, because the blocks' views carry no power.
-Routing over the channels was not tried yet.

@@ -1,9 +1,6 @@
 top_place
 =========
 
-.. image:: top_place.png
-   :width: 100%
-
 This run placed the top on the blocks' own views from their routed
 layouts: the partitions at 138.78 x 113.13 um and the map engine, now
 grown to 64.8 x 120.69 um, in the west strip with 16 um of rows west of

@@ -63,7 +63,7 @@ lef = "$map_engine_views/map_engine.lef"
 gds = "build/map_engine/final.gds"
 lib = { slow = "$map_engine_views/map_engine_slow.lib", typical = "$map_engine_views/map_engine_typical.lib", fast = "$map_engine_views/map_engine_fast.lib" }
 
-# Feed points
+# Feed points, as the top floorplan writes them (build/scan_converter/power_sources.toml)
 # Core bumps form an interleaved VDD and VSS array of 40 um pitch on the M9
 # straps. The PLL's own pair lands on its stack above the macro.
 [power]
@@ -101,7 +101,6 @@ sources.VDD = [
   ["M9", 211.080, 140.000],
   ["M9", 211.080, 180.000],
   ["M9", 211.080, 220.000],
-  ["M9", 211.080, 260.000],
   ["M9", 171.080, 20.000],
   ["M9", 171.080, 60.000],
   ["M9", 171.080, 100.000],
@@ -200,13 +199,12 @@ sources.VSS = [
   ["M9", 31.080, 240.000],
 ]
 sources.VDDPLL = [
-  ["M9", 244.656, 259.970],
+  ["M9", 241.632, 259.970],
 ]
 sources.VSSPLL = [
-  ["M9", 232.656, 264.970],
+  ["M9", 229.632, 264.970],
 ]
 
-# Scan is swapped and stitched in the layout database
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

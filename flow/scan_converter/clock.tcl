@@ -11,7 +11,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # Forwarded clock
 # The RTL drives vox_clk from the root of the core tree, which is 300 um
 # from the east edge. The port moves to the leaf net of the voxel port
-# flops, through one buffer placed beside the pin, so that it follows
+# flops, through one buffer placed among those flops, so that it follows
 # their clock arrival at every corner.
 set block [ord::get_db_block]
 set port [$block findBTerm vox_clk]

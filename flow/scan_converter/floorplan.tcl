@@ -77,8 +77,8 @@ lappend placements $engine $engine_x $engine_y R0
 
 # Elevation table
 # Flush with the core's east edge, pins facing west into the combine, with
-# its top at the south partitions' top so that the channel's east mouth
-# stays free for the combine.
+# its top at the south partitions' top so that the strip beside the
+# channel's east mouth stays free for the combine.
 set table_x [grid_floor [expr {$core_right - $table_width}] $site_width]
 set table_y [grid_floor [expr {$south_y + $partition_height - $table_height}] 2.16]
 lappend placements $table $table_x $table_y R0
@@ -96,8 +96,7 @@ foreach {name x y orientation} $placements {
 
 # Keep-outs
 # The PLL's 5 um keep-out is its own halo, wider than the 1.08 um that the
-# other macros get. Row pieces under 14 um, as in the vertical channel,
-# would get no tap and go.
+# other macros get.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo [expr {round($pll_halo * $dbu)}]
 odb::dbBox_create [[ord::get_db_block] findInst $pll] $halo $halo $halo $halo
@@ -105,6 +104,17 @@ set pll_keepout [list [expr {$pll_x - $pll_halo}] [expr {$pll_y - $pll_halo}] \
   [expr {$pll_x + $pll_width + $pll_halo}] $core_top]
 create_blockage -region $pll_keepout
 
+# The combine's adders would otherwise fill the east end of the horizontal
+# channel, where the partial sums turn into the east strip, and crowd out
+# their wires. A soft blockage keeps placement out of the last 60 um of the
+# channel and still lets repair put buffers there.
+set mouth [list [expr {$east_x + $partition_width - $mouth_keepout}] [expr {$south_y + $partition_height}] \
+  [expr {$east_x + $partition_width}] $north_y]
+create_blockage -soft -region $mouth
+
+# Rows and taps
+# Row pieces under 14 um, as in the vertical channel, would get no tap and
+# go.
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width 14
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
@@ -150,17 +160,15 @@ set root_box [list [expr {$west_x + $partition_width}] [expr {$north_y + $partit
   $east_x [expr {$pll_y - $pll_halo}]]
 set port_box [list [expr {$core_right - $port_flop_reach}] [expr {[tcl::mathfunc::min {*}$pin_ys] - $port_flop_reach}] \
   $core_right [expr {[tcl::mathfunc::max {*}$pin_ys] + $port_flop_reach}]]
-set east_boxes [list [list [expr {$east_x + $partition_width + $block_halo}] $table_y \
-  $core_right [expr {$north_y + $voxel_pin_span}]]]
-foreach {region_name boxes patterns} [list \
-    clock_root [list $root_box] {u_clock_switch.* u_clock_mux.*} \
-    voxel_port [list $port_box] {u_voxel_port.vox_*} \
-    voxel_side $east_boxes {u_voxel_port.* u_combine.*}] {
+set east_box [list [expr {$east_x + $partition_width + $block_halo}] $table_y \
+  $core_right [expr {$north_y + $voxel_pin_span}]]
+foreach {region_name box patterns} [list \
+    clock_root $root_box {u_clock_switch.* u_clock_mux.*} \
+    voxel_port $port_box {u_voxel_port.vox_*} \
+    voxel_side $east_box {u_voxel_port.* u_combine.*}] {
   set region [odb::dbRegion_create $block $region_name]
-  foreach box $boxes {
-    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-  }
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
   set members 0
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL"} continue

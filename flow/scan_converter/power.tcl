@@ -62,7 +62,7 @@ add_pdn_connect -grid table -layers {M5 M6}
 
 # PLL supply
 # VDDPLL and VSSPLL get a stack of their own over the PLL, from its M6
-# pins up to two M9 straps that carry the dedicated feed points. The core
+# pins up to the M9 straps that carry its two dedicated feed points. The core
 # mesh stays out of the keep-out on these layers.
 define_pdn_grid -macro -name pll -cells imaging_pll -voltage_domains CORE -grid_over_boundary -halo $pll_halo
 add_pdn_stripe -grid pll -layer M7 -nets {VDDPLL VSSPLL} -width $m7_width -spacing 1.456 -pitch 4.0 -offset 1.0

@@ -11,7 +11,6 @@ set block_names {plane_part map_engine}
 foreach name $block_names {
   set view_dir build/$name
   if {![file exists $view_dir/$name.lef]} { set view_dir build/scan_converter/estimates }
-  set block_view($name) $view_dir
   read_lef $view_dir/$name.lef
   foreach corner {slow fast} { read_liberty -corner $corner $view_dir/${name}_$corner.lib }
 }
@@ -35,14 +34,15 @@ set partition_channel_limit 12.0
 set north_strip_min 32.0
 # The east strip is as wide as the rule that its cells stay within 30 um
 # of the east pins allows: 28.4 um from the core edge, 29.5 um from the die
-# edge once the partitions are on their grid. The planned 25 um left the
-# combine's adders in the channel's east mouth, where the partial sums
-# arrive, and global routing overflowed there.
+# edge once the partitions are on their grid. With the planned 25 um the
+# combine and the output FIFO did not fit, and global routing overflowed
+# around them.
 set east_strip 28.4
 set engine_gap 8.0
 set block_halo 1.08
 set pll_halo 5.0
 set voxel_pin_span 60.0
+set mouth_keepout 60.0
 set port_flop_reach 10.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
