@@ -231,7 +231,17 @@ module elevation_combine
   assign voxel_row_y = side[LAST_STAGE].markers.row_y;
   assign voxel_row_z = side[LAST_STAGE].markers.row_z;
 
+  // Checks start once a reset has been seen, because in a simulation from a
+  // random start the state before the first reset means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Writes never meet a read of a voxel in flight.
-  table_write_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(elev_wr && valid[TABLE_STAGE]));
+  table_write_free: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(elev_wr && valid[TABLE_STAGE]));
 
 endmodule

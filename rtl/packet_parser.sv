@@ -616,19 +616,29 @@ module packet_parser (
     end
   end
 
+  // Checks start once a reset has been seen, because in a simulation from a
+  // random start the state before the first reset means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Changes between volumes only
   elevation_idle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     elevation_write |-> (volumes_in_flight == 3'd0)
   );
 
   pll_idle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     pll_raise |-> (volumes_in_flight == 3'd0)
   );
 
   volume_count : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     vol_done_seen |-> ((volumes_in_flight != 3'd0) || config_start)
   );
 

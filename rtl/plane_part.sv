@@ -257,15 +257,25 @@ module plane_part
 
   assign psum_valid = valid[10];
 
+  // Checks start once a reset has been seen, because in a simulation from a
+  // random start the state before the first reset means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Write slots never carry a voxel
   write_during_read : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || scan_en) !(valid[1] && (|macro_write))
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || scan_en) !(valid[1] && (|macro_write))
   );
 
   if (RANGE_LANES == 2) begin : two_lane_check
     // Voxels at most every second cycle
     voxel_spacing : assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1 || scan_en) valid[1] |-> !valid[2]
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || scan_en) valid[1] |-> !valid[2]
     );
   end
 

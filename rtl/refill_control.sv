@@ -98,14 +98,24 @@ module refill_control (
     end
   end
 
+  // Checks start once a reset has been seen, because in a simulation from a
+  // random start the state before the first reset means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Write slot checks
   slot_after_grant : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (fill_en != 4'b0000) |-> $past(fill_grant)
   );
 
   push_with_room : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     word_push |-> queue_room
   );
 

@@ -365,13 +365,23 @@ module scan_converter
     .psum_data         (psum_data[3])
   );
 
+  // Checks start once a reset has been seen, because in a simulation from a
+  // random start the state before the first reset means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every partial must reach the combine input register exactly
   // PARTIAL_LATENCY cycles after its issue, because the combine takes the
   // elevation side data from its own fixed delay line. A reset during the
   // flight clears the partitions' pipelines, so those partials are skipped.
   for (genvar part = 0; part < PARTITIONS; part++) begin : partial_alignment
     partial_on_time: assert property (
-      @(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+      @(posedge clk_core) disable iff (!checks_armed || core_rst_n !== 1'b1)
       $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4)
         && $past(core_rst_n, 5) && $past(core_rst_n, 6) && $past(core_rst_n, 7) && $past(core_rst_n, 8)
         && $past(core_rst_n, 9) && $past(core_rst_n, PARTIAL_LATENCY - 1)

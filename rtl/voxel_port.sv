@@ -142,7 +142,17 @@ module voxel_port
     end
   end
 
+  // Checks start once a reset has been seen, because in a simulation from a
+  // random start the state before the first reset means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The credit loop keeps the FIFO from overflowing.
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(voxel_write && full));
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(voxel_write && full));
 
 endmodule
