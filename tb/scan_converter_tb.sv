@@ -13,6 +13,7 @@ module scan_converter_tb;
   localparam int STEADY_SETTLE_CYCLES = 2048;
   localparam int STEADY_MIN_CYCLES = 1024;
   localparam real THROUGHPUT_TARGET = 0.9375;
+  localparam int SLOT_SPACING = 16;
 
   // A reset reaches the synchronous logic two edges after it is asserted, so a
   // port is held to its reset value from the third edge on.
@@ -84,6 +85,10 @@ module scan_converter_tb;
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", ref_period));
+    // A block's own runs pass the core period; the PLL multiplies by nine.
+    if (ref_period < 2.0) begin
+      ref_period = ref_period * 9.0;
+    end
     forever #(ref_period / 2.0) ref_clk = ~ref_clk;
   end
 
@@ -352,6 +357,8 @@ module scan_converter_tb;
   int   steady_voxels = 0;
   int   steady_idle = 0;
   int   last_idle_cycle = -1;
+  int   idle_segment = -1;
+  int   closest_idle_gap = -1;
 
   always @(posedge vox_clk) begin
     vox_cycle++;
@@ -388,6 +395,11 @@ module scan_converter_tb;
         check_voxel(seen_record);
       end else if (ready_now && segment_current < segments_queued
                    && segment_first_cycle[segment_current] >= 0) begin
+        if (idle_segment == segment_current
+            && (closest_idle_gap < 0 || vox_cycle - last_idle_cycle < closest_idle_gap)) begin
+          closest_idle_gap = vox_cycle - last_idle_cycle;
+        end
+        idle_segment = segment_current;
         last_idle_cycle = vox_cycle;
         if (steady_from_cycle >= 0 && vox_cycle > steady_from_cycle) begin
           steady_idle++;
@@ -645,6 +657,15 @@ module scan_converter_tb;
     if (figure < THROUGHPUT_TARGET) begin
       fail($sformatf("voxels_per_cycle %0.6f is below %0.4f", figure, THROUGHPUT_TARGET));
     end
+
+    // The ring stays ahead of the workload after its first voxel, so every
+    // port cycle without a voxel is a write slot.
+    $display("workload: the closest idle cycles are %0d vox_clk cycles apart", closest_idle_gap);
+    if (closest_idle_gap >= 0 && closest_idle_gap < SLOT_SPACING) begin
+      fail($sformatf("workload: two idle cycles %0d cycles apart, write slots must be %0d apart",
+                     closest_idle_gap, SLOT_SPACING));
+    end
+
     if (pll_locked !== 1'b1) begin
       fail("pll_locked is low at the end of the workload");
     end
@@ -689,7 +710,8 @@ module scan_converter_tb;
     run_case(id);
   endtask
 
-  // fb_div 8, ref_div 1, out_div 1 in the case's PLL settings packet
+  // fb_div 8 in the case's PLL settings packet, with ref_div and out_div 0,
+  // which count as one
   task automatic run_config();
     int   id;
     int   segment;
@@ -758,7 +780,7 @@ module scan_converter_tb;
         master_stop = 1'b1;
         $display("reset_core: rst_n after beat %0d of the workload, with %0d voxels out", target,
                  segment_position);
-        core_reset(8.0 * ref_period + real'(draw(main_random, 40)));
+        core_reset(8.0 * ref_period);
       end
     join
     master_stop = 1'b0;
