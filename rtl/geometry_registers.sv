@@ -48,38 +48,70 @@ module geometry_registers (
   logic [49:0] pending_range;
 
   // Pending set, one clock gate per beat, cleared by reset to a 1x1x1 grid of one plane
-  for (genvar beat = 1; beat <= 7; beat++) begin : g_beat
-    logic beat_clk;
+  logic [7:1] beat_clk;
 
+  for (genvar beat = 1; beat <= 7; beat++) begin : g_beat
     clock_gate u_gate (
       .clk         (clk),
       .enable      ((write && write_beat == 3'(beat)) || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (beat_clk)
+      .gated_clk   (beat_clk[beat])
     );
+  end
 
-    always_ff @(posedge beat_clk) begin
-      if (!rst_n) begin
-        case (beat)
-          1: pending_sizes <= '0;
-          2: pending_x <= '0;
-          3: pending_y <= '0;
-          4: pending_z <= '0;
-          5: pending_elevation <= '0;
-          6: pending_azimuth <= '0;
-          default: pending_range <= '0;
-        endcase
-      end else begin
-        case (beat)
-          1: pending_sizes <= write_data[29:0];
-          2: pending_x <= {write_data[51:32], write_data[19:0]};
-          3: pending_y <= {write_data[51:32], write_data[19:0]};
-          4: pending_z <= {write_data[51:32], write_data[19:0]};
-          5: pending_elevation <= {write_data[63:32], write_data[17:0]};
-          6: pending_azimuth <= {write_data[63:32], write_data[17:0]};
-          default: pending_range <= {write_data[63:32], write_data[17:0]};
-        endcase
-      end
+  always_ff @(posedge beat_clk[1]) begin
+    if (!rst_n) begin
+      pending_sizes <= '0;
+    end else begin
+      pending_sizes <= write_data[29:0];
+    end
+  end
+
+  always_ff @(posedge beat_clk[2]) begin
+    if (!rst_n) begin
+      pending_x <= '0;
+    end else begin
+      pending_x <= {write_data[51:32], write_data[19:0]};
+    end
+  end
+
+  always_ff @(posedge beat_clk[3]) begin
+    if (!rst_n) begin
+      pending_y <= '0;
+    end else begin
+      pending_y <= {write_data[51:32], write_data[19:0]};
+    end
+  end
+
+  always_ff @(posedge beat_clk[4]) begin
+    if (!rst_n) begin
+      pending_z <= '0;
+    end else begin
+      pending_z <= {write_data[51:32], write_data[19:0]};
+    end
+  end
+
+  always_ff @(posedge beat_clk[5]) begin
+    if (!rst_n) begin
+      pending_elevation <= '0;
+    end else begin
+      pending_elevation <= {write_data[63:32], write_data[17:0]};
+    end
+  end
+
+  always_ff @(posedge beat_clk[6]) begin
+    if (!rst_n) begin
+      pending_azimuth <= '0;
+    end else begin
+      pending_azimuth <= {write_data[63:32], write_data[17:0]};
+    end
+  end
+
+  always_ff @(posedge beat_clk[7]) begin
+    if (!rst_n) begin
+      pending_range <= '0;
+    end else begin
+      pending_range <= {write_data[63:32], write_data[17:0]};
     end
   end
 

@@ -65,6 +65,7 @@ module issue_control
   logic lane_free_next;
   logic issuable_next;
   logic grant_next;
+  logic slot_due;
   logic output_clk;
   logic [55:0] bank_addr;
   logic [1:0] beam_lo;
@@ -76,7 +77,7 @@ module issue_control
   assign ready = entry_ready[row_index];
   assign mask = entry_mask[row_index];
   assign lane_busy = RANGE_LANES == 2 && win_valid;
-  assign issue = voxel_valid && ready && credits != '0 && !fill_grant && !lane_busy;
+  assign issue = voxel_valid && ready && credits != '0 && !slot_due && !lane_busy;
   assign row_advance = issue && voxel_row_end;
   assign volume_done = row_advance && row_last;
 
@@ -109,22 +110,25 @@ module issue_control
   end
 
   // Write slots
-  // The guess of whether a voxel could issue in the slot uses this cycle's
-  // readiness. A wrong guess costs at most one voxel, and the spacing count
-  // still keeps such slots 16 cycles apart.
+  // Whether a voxel could issue in the slot is judged from this cycle's
+  // readiness, so a grant in the cycle before a waiting row becomes ready
+  // costs that row one voxel. Every grant restarts the spacing count.
   assign lane_free_next = RANGE_LANES == 2 && issue;
   assign issuable_next = voxel_next_valid && ready && credits_next != '0;
-  assign grant_next = fill_req && ((spacing == '0 && !fill_grant) || !issuable_next || lane_free_next);
+  assign grant_next = fill_req && ((spacing == '0 && !slot_due) || !issuable_next || lane_free_next);
 
   // The count starts from the registered grant, so the request port only
-  // meets the last gate in front of the grant register.
+  // meets the last gate in front of the grant registers. The port and the
+  // issue logic each have their own copy of the grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_grant <= 1'b0;
+      slot_due <= 1'b0;
       spacing <= '0;
     end else begin
       fill_grant <= grant_next;
-      if (fill_grant) begin
+      slot_due <= grant_next;
+      if (slot_due) begin
         spacing <= 4'(SLOT_SPACING - 2);
       end else if (spacing != '0) begin
         spacing <= spacing - 4'd1;
@@ -177,9 +181,19 @@ module issue_control
   end
 
   // Protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) fill_grant |=> !win_valid)
+  // Checks start once a reset has been seen, because in a simulation from a
+  // random start the state before the first reset means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  slot_free: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) fill_grant |=> !win_valid)
     else $error("voxel issued in a write slot");
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_WIDTH'(CREDITS))
+  credits_bound: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) credits <= CREDIT_WIDTH'(CREDITS))
     else $error("more credits returned than spent");
 
 endmodule

@@ -47,7 +47,9 @@ module map_engine
   output logic [7:0]  win_row_z
 );
 
-  localparam int VOXEL_QUEUE_DEPTH = 24;
+  // A voxel reaches the issue stage 21 cycles after its launch, and the launch
+  // count is registered, so 22 entries keep one launch in every cycle.
+  localparam int VOXEL_QUEUE_DEPTH = 22;
 
   logic reset_n;
   logic cfg_wr_reg;

@@ -1,16 +1,15 @@
 // Scales an angle or radius into a 16-bit position,
-// clamp16((value * scale + offset) >>> 16), in three register stages
+// clamp16((value * scale + offset) >>> 16), in three register stages that
+// load on their own enables
 module position_scale #(
   parameter int WIDTH = 20
 ) (
   input  logic                    clk,
-  input  logic                    rst_n,
   input  logic                    scan_en,
-  input  logic                    load,
+  input  logic [2:0]              load,
   input  logic signed [WIDTH-1:0] value,
   input  logic [17:0]             scale,
   input  logic signed [31:0]      offset,
-  output logic                    valid,
   output logic signed [15:0]      position
 );
 
@@ -18,8 +17,6 @@ module position_scale #(
   localparam logic signed [WIDTH+2:0] POSITION_MAX = 32767;
   localparam logic signed [WIDTH+2:0] POSITION_MIN = -32768;
 
-  logic product_valid;
-  logic partial_valid;
   logic product_clk;
   logic partial_clk;
   logic total_clk;
@@ -31,35 +28,23 @@ module position_scale #(
   logic signed [SUM_WIDTH-1:0] total;
   logic signed [WIDTH+2:0] shifted;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      partial_valid <= 1'b0;
-      valid <= 1'b0;
-    end else begin
-      product_valid <= load;
-      partial_valid <= product_valid;
-      valid <= partial_valid;
-    end
-  end
-
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load[0]),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (load[1]),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
 
   clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (partial_valid),
+    .enable      (load[2]),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );

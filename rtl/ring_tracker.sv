@@ -31,8 +31,7 @@ module ring_tracker (
   logic [5:0] plane [8];
   logic [7:0] volume;
   logic [7:0] release_slot;
-
-  assign ring_free = free;
+  logic [7:0] free_next;
 
   // Release
   for (genvar slot = 0; slot < 8; slot++) begin : g_release
@@ -43,9 +42,24 @@ module ring_tracker (
   end
 
   // Slot state
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (claim && claim_plane[2:0] == 3'(slot)) begin
+        free_next[slot] = 1'b0;
+      end else if (load && load_slot == 3'(slot)) begin
+        free_next[slot] = free[slot];
+      end else begin
+        free_next[slot] = free[slot] || release_slot[slot];
+      end
+    end
+  end
+
+  // The port has a register of its own, so that it does not carry the load
+  // of the readiness logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
+      ring_free <= '1;
       loaded <= '0;
       missing <= '0;
       volume <= '0;
@@ -53,9 +67,10 @@ module ring_tracker (
         plane[slot] <= '0;
       end
     end else begin
+      free <= free_next;
+      ring_free <= free_next;
       for (int slot = 0; slot < 8; slot++) begin
         if (claim && claim_plane[2:0] == 3'(slot)) begin
-          free[slot] <= 1'b0;
           loaded[slot] <= 1'b0;
           missing[slot] <= 1'b0;
           plane[slot] <= claim_plane;
@@ -63,8 +78,6 @@ module ring_tracker (
         end else if (load && load_slot == 3'(slot)) begin
           loaded[slot] <= 1'b1;
           missing[slot] <= load_missing;
-        end else if (release_slot[slot]) begin
-          free[slot] <= 1'b1;
         end
       end
     end

@@ -2,8 +2,8 @@
 // (Z, Y), then rho and the elevation position pe. Each iteration takes two
 // cycles, one to shift and one to add, so that the variable shift and the
 // adder are not one path. A start loads the two products, the next cycle the
-// CORDIC inputs, 32 cycles iterate and four more scale the results, so done
-// rises 38 cycles after the start.
+// CORDIC inputs, 32 cycles iterate and three more scale the results, so done
+// rises 36 cycles after the start.
 module row_geometry (
   input  logic               clk,
   input  logic               rst_n,
@@ -22,7 +22,7 @@ module row_geometry (
   output logic signed [15:0] pe
 );
 
-  localparam int LAST_STEP = 35;
+  localparam int LAST_STEP = 36;
 
   logic busy;
   logic [5:0] step;
@@ -36,7 +36,7 @@ module row_geometry (
   logic shift_clk;
   logic load_product;
   logic load_sum;
-  logic elevation_valid;
+  logic load_total;
   logic signed [19:0] y_product;
   logic signed [19:0] z_product;
   logic signed [19:0] y_position;
@@ -63,6 +63,7 @@ module row_geometry (
   assign adding = busy && step >= 6'd1 && step <= 6'd32 && !step[0];
   assign load_product = busy && step == 6'd33;
   assign load_sum = busy && step == 6'd34;
+  assign load_total = busy && step == 6'd35;
   assign iteration = 4'((step - 6'd1) >> 1);
 
   always_ff @(posedge clk) begin
@@ -74,14 +75,10 @@ module row_geometry (
       busy <= 1'b1;
       done <= 1'b0;
       step <= '0;
-    end else begin
-      if (busy) begin
-        step <= step + 6'd1;
-        if (step == 6'(LAST_STEP - 1)) begin
-          busy <= 1'b0;
-        end
-      end
-      if (elevation_valid) begin
+    end else if (busy) begin
+      step <= step + 6'd1;
+      if (step == 6'(LAST_STEP - 1)) begin
+        busy <= 1'b0;
         done <= 1'b1;
       end
     end
@@ -158,13 +155,11 @@ module row_geometry (
     .WIDTH (20)
   ) u_elevation (
     .clk      (clk),
-    .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .load     (load_product),
+    .load     ({load_total, load_sum, load_product}),
     .value    (angle_reg),
     .scale    (el_scale),
     .offset   (el_offset),
-    .valid    (elevation_valid),
     .position (pe)
   );
 

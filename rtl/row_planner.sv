@@ -181,13 +181,14 @@ module row_planner (
   assign row_fe = row_in_sector && ce == $signed({3'b000, elevation_cell}) ? pe[6:0] : 7'd0;
   assign row_rot = elevation_cell[1:0] - 2'd1;
 
+  // Half of the ring that holds the plane of partition k, from plane mod 8
   for (genvar k = 0; k < 4; k++) begin : g_half
     logic [1:0] offset;
-    logic [6:0] plane;
+    logic [2:0] slot;
 
     assign offset = 2'(k) - row_rot;
-    assign plane = {1'b0, elevation_cell} - 7'd1 + {5'd0, offset};
-    assign row_half[k] = plane[2];
+    assign slot = elevation_cell[2:0] - 3'd1 + {1'b0, offset};
+    assign row_half[k] = slot[2];
   end
 
 endmodule

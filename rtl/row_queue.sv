@@ -41,7 +41,7 @@ module row_queue (
   logic [2:0] write_pointer;
   logic [2:0] generate_pointer;
   logic [2:0] issue_pointer;
-  logic [2:0] next_pointer;
+  logic [1:0] next_index;
   logic [2:0] used;
   logic [7:0] y_entry [DEPTH];
   logic [7:0] z_entry [DEPTH];
@@ -77,7 +77,7 @@ module row_queue (
   assign generate_valid = generate_pointer != write_pointer;
   assign head_valid = used != 3'd0;
   assign next_valid = used >= 3'd2;
-  assign next_pointer = issue_pointer + 3'd1;
+  assign next_index = issue_pointer[1:0] + 2'd1;
 
   // Entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -131,7 +131,7 @@ module row_queue (
   assign head_fe = fe_entry[issue_pointer[1:0]];
   assign head_half = half_entry[issue_pointer[1:0]];
   assign head_rot = rot_entry[issue_pointer[1:0]];
-  assign next_cell = cell_entry[next_pointer[1:0]];
+  assign next_cell = cell_entry[next_index];
   assign head_index = issue_pointer[1:0];
   assign entry_cell = cell_entry;
   assign entry_in_sector = in_sector_entry;

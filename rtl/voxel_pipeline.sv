@@ -4,7 +4,7 @@
 // has room for every voxel in flight, so the issue stage can hold without
 // stopping it.
 module voxel_pipeline #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 22
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -47,8 +47,9 @@ module voxel_pipeline #(
   logic signed [19:0] stage_angle [STAGES];
   logic stage_row_end [STAGES];
   logic [2:0] stage_y_negative [STAGES];
+  logic [2:0] scale_valid;
   logic [2:0] scale_row_end;
-  logic range_valid;
+  logic [2:0] scale_clk;
   logic signed [15:0] pa;
   logic signed [15:0] pr;
 
@@ -90,12 +91,14 @@ module voxel_pipeline #(
       for (int stage = 0; stage < STAGES; stage++) begin
         stage_valid[stage] <= 1'b0;
       end
+      scale_valid <= '0;
     end else begin
       launch_valid <= launch;
       stage_valid[0] <= launch_valid;
       for (int stage = 1; stage < STAGES; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
       end
+      scale_valid <= {scale_valid[1:0], stage_valid[STAGES-1]};
     end
   end
 
@@ -161,10 +164,19 @@ module voxel_pipeline #(
 
     always_ff @(posedge stage_clk) begin
       x_reg <= x_out;
-      y_reg <= y_out;
       angle_reg <= angle_out;
-      y_negative_reg <= {3{y_out[23]}};
       row_end_reg <= row_end_in;
+    end
+
+    // The last stage passes on only the magnitude and the angle
+    if (stage < STAGES - 1) begin : g_carry
+      always_ff @(posedge stage_clk) begin
+        y_reg <= y_out;
+        y_negative_reg <= {3{y_out[23]}};
+      end
+    end else begin : g_last
+      assign y_reg = '0;
+      assign y_negative_reg = '0;
     end
 
     assign stage_x[stage] = x_reg;
@@ -179,13 +191,11 @@ module voxel_pipeline #(
     .WIDTH (20)
   ) u_azimuth (
     .clk      (clk),
-    .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .load     (stage_valid[STAGES-1]),
+    .load     ({scale_valid[1:0], stage_valid[STAGES-1]}),
     .value    (stage_angle[STAGES-1]),
     .scale    (az_scale),
     .offset   (az_offset),
-    .valid    (),
     .position (pa)
   );
 
@@ -193,23 +203,41 @@ module voxel_pipeline #(
     .WIDTH (24)
   ) u_range (
     .clk      (clk),
-    .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .load     (stage_valid[STAGES-1]),
+    .load     ({scale_valid[1:0], stage_valid[STAGES-1]}),
     .value    (stage_x[STAGES-1]),
     .scale    (rg_scale),
     .offset   (rg_offset),
-    .valid    (range_valid),
     .position (pr)
   );
 
   // Row end alongside the scaling
-  always_ff @(posedge clk) begin
-    scale_row_end <= {scale_row_end[1:0], stage_row_end[STAGES-1]};
+  for (genvar stage = 0; stage < 3; stage++) begin : g_scale
+    logic enable;
+    logic row_end_in;
+
+    if (stage == 0) begin : g_first
+      assign enable = stage_valid[STAGES-1];
+      assign row_end_in = stage_row_end[STAGES-1];
+    end else begin : g_next
+      assign enable = scale_valid[stage-1];
+      assign row_end_in = scale_row_end[stage-1];
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (scale_clk[stage])
+    );
+
+    always_ff @(posedge scale_clk[stage]) begin
+      scale_row_end[stage] <= row_end_in;
+    end
   end
 
   // Window start one below the integer part
-  assign out_valid = range_valid;
+  assign out_valid = scale_valid[2];
   assign out_first_beam = 10'(pa >>> 7) - 10'sd1;
   assign out_azimuth_phase = pa[6:0];
   assign out_first_sample = 10'(pr >>> 7) - 10'sd1;

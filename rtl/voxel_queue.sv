@@ -71,6 +71,14 @@ module voxel_queue #(
     assign entries[entry] = word;
   end
 
-  assign {head_first_beam, head_azimuth_phase, head_first_sample, head_range_phase, head_row_end} = entries[read_pointer];
+  // Read port, defined for every pointer value because the depth need not be a power of two
+  always_comb begin
+    {head_first_beam, head_azimuth_phase, head_first_sample, head_range_phase, head_row_end} = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        {head_first_beam, head_azimuth_phase, head_first_sample, head_range_phase, head_row_end} = entries[entry];
+      end
+    end
+  end
 
 endmodule

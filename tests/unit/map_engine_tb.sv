@@ -506,11 +506,9 @@ module map_engine_tb;
       @(negedge clk);
     end
     if (expected.size() > 0) begin
-      $display("DEBUG vol %0d cell %0d y %0d z %0d; ring free %b loaded %b vol %b planes %p; head cell %0d rowvalid %b ready %b voxel %b active %b parity %b finished %b planner state %0d cell %0d z %0d",
-        expected[0].volume, expected[0].elevation_cell, expected[0].row_y, expected[0].row_z,
-        u_dut.u_ring.free, u_dut.u_ring.loaded, u_dut.u_ring.volume, u_dut.u_ring.plane, u_dut.u_issue.head_cell,
-        u_dut.head_valid, u_dut.u_issue.ready, u_dut.voxel_valid, u_dut.active, u_dut.active_parity, u_dut.finished,
-        u_dut.u_planner.state, u_dut.u_planner.elevation_cell, u_dut.u_planner.z);
+      $display("waiting for volume %0d row (%0d, %0d) in cell %0d, ring free %b loaded %b",
+               expected[0].volume, expected[0].row_y, expected[0].row_z, expected[0].elevation_cell,
+               ring_free, u_dut.u_ring.loaded);
       $error("timeout with %0d voxels still expected", expected.size());
       errors++;
       $finish;
@@ -578,8 +576,12 @@ module map_engine_tb;
   initial begin
     logic [63:0] geometry [7];
     int volume;
+    int first_named;
     int first_random;
+    bit quick;
 
+    // +quick keeps the run short enough for a four-state simulator
+    quick = $test$plusargs("quick");
     for (int slot = 0; slot < 8; slot++) begin
       slot_owner[slot] = -1;
     end
@@ -593,34 +595,40 @@ module map_engine_tb;
     end
 
     // Full-width rows with the output always ready and no refill
-    add_volume(NAMED_GEOMETRY[0], 0, 0);
-    send_volume(0);
-    wait_drained();
-    if (rate(0) != 1.0) begin
-      $error("voxels per cycle %f without refill, not 1", rate(0));
-      errors++;
+    // With two range lanes a voxel issues every second cycle, so the rates halve.
+    if (!quick) begin
+      add_volume(NAMED_GEOMETRY[0], 0, 0);
+      send_volume(0);
+      wait_drained();
+      if (rate(0) < 1.0 * RANGE_LANES / 4 - 0.001 || (RANGE_LANES == 4 && rate(0) != 1.0)) begin
+        $error("voxels per cycle %f without refill", rate(0));
+        errors++;
+      end
+
+      // The same with a write waiting in every cycle
+      add_volume(NAMED_GEOMETRY[0], 0, 0);
+      background = 1;
+      send_volume(1);
+      wait_drained();
+      background = 0;
+      if (rate(1) < 0.9375 * RANGE_LANES / 4 - 0.001) begin
+        $error("voxels per cycle %f with refill", rate(1));
+        errors++;
+      end
+      $display("voxels per cycle: %f without refill, %f with a write always waiting", rate(0), rate(1));
     end
 
-    // The same with a write waiting in every cycle
-    add_volume(NAMED_GEOMETRY[0], 0, 0);
-    background = 1;
-    send_volume(1);
-    wait_drained();
-    background = 0;
-    if (rate(1) < 0.9375) begin
-      $error("voxels per cycle %f with refill, below 15/16", rate(1));
-      errors++;
-    end
-    $display("voxels per cycle: %f without refill, %f with a write always waiting", rate(0), rate(1));
-
-    // Every named geometry, streamed back to back with missing planes and backpressure
+    // Named geometries, streamed back to back with missing planes and backpressure
     ready_percent = 60;
+    first_named = volume_geometry.size();
     for (int name = 0; name < NAMED; name++) begin
-      add_volume(NAMED_GEOMETRY[name], random_missing(10), $urandom_range(40));
+      if (!quick || name == 6 || name == 8) begin
+        add_volume(NAMED_GEOMETRY[name], random_missing(10), $urandom_range(40));
+      end
     end
     fork
       begin
-        for (int index = 2; index < 2 + NAMED; index++) begin
+        for (int index = first_named; index < volume_geometry.size(); index++) begin
           send_volume(index);
         end
       end
@@ -632,13 +640,14 @@ module map_engine_tb;
         background = 0;
       end
     join_any
+    disable fork;
     background = 0;
     wait_drained();
 
     // Random geometries
     ready_percent = 80;
     first_random = volume_geometry.size();
-    for (int index = 0; index < RANDOM_VOLUMES; index++) begin
+    for (int index = 0; index < (quick ? 2 : RANDOM_VOLUMES); index++) begin
       random_geometry(geometry);
       add_volume(geometry, random_missing(15), $urandom_range(8));
       send_volume(first_random + index);
@@ -647,12 +656,12 @@ module map_engine_tb;
 
     // Reset in the middle of a volume, then a volume from a clean start
     ready_percent = 100;
-    add_volume(NAMED_GEOMETRY[1], 0, 4);
+    add_volume(NAMED_GEOMETRY[quick ? 6 : 1], 0, 4);
     volume = volume_geometry.size() - 1;
     fork
       send_volume(volume);
     join_none
-    while (!issued.exists(volume) || issued[volume] < 3000) begin
+    while (!issued.exists(volume) || issued[volume] < (quick ? 50 : 3000)) begin
       @(negedge clk);
     end
     disable fork;
@@ -675,7 +684,7 @@ module map_engine_tb;
              cfg_ready, ring_free, win_valid, fill_grant);
       errors++;
     end
-    add_volume(NAMED_GEOMETRY[3], random_missing(10), 4);
+    add_volume(NAMED_GEOMETRY[quick ? 8 : 3], random_missing(10), 4);
     send_volume(volume + 1);
     wait_drained();
 
@@ -684,8 +693,8 @@ module map_engine_tb;
       $error("traffic after the last volume");
       errors++;
     end
-    $display("%0d voxels checked in %0d volumes, %0d write slots, %0d errors",
-             checked, volume_geometry.size(), slots_taken, errors);
+    $display("%0d voxels checked in %0d volumes and %0d cycles, %0d write slots, %0d errors",
+             checked, volume_geometry.size(), edge_count, slots_taken, errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin
