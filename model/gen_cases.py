@@ -11,7 +11,7 @@ from pathlib import Path
 from host import (Grid, Scan, geometry_for, geometry_packet, kernel_packet,
                   kernel_packets, lanczos_table, linear_table, packet, plane_packet,
                   pll_packet)
-from scv_model import AZIMUTH_KERNEL, BEAMS, ELEVATION_KERNEL, RANGE_KERNEL, SAMPLES, run
+from scv_model import AZIMUTH_KERNEL, BEAMS, ELEVATION_KERNEL, PHASES, RANGE_KERNEL, SAMPLES, run
 
 CASES_DIRECTORY = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
@@ -88,6 +88,19 @@ def standard_kernels():
     return kernel_packets(RANGE_TABLE, AZIMUTH_TABLE, ELEVATION_TABLE)
 
 
+def swing_table(scale=1024):
+    # Tap 2 sweeps the whole 12-bit range, from -2048 at phase 0 to 2016 at
+    # phase 127, and the other taps keep every phase summing to scale.
+    table = []
+    for phase in range(PHASES):
+        third = -2048 + 32 * phase
+        rest = scale - third
+        second = min(rest, 2047)
+        first = (rest - second) // 2
+        table.append((first, second, third, rest - second - first))
+    return table
+
+
 # Cases
 
 def restart_case():
@@ -139,16 +152,17 @@ def config_case():
     planes_a[11] = constant_plane(0)
     planes_b = [smooth_plane(rng, index) for index in range(6)]
 
-    # volume 0, geometry B and PLL settings pending from plane 20
+    # volume 0, geometry B and PLL settings pending from plane 20, with zero
+    # dividers that count as one
     beats = standard_kernels() + geometry_packet(geometry_for(scan_a, grid_a))
     for index, plane in enumerate(planes_a):
         beats += plane_packet(index, plane, volume_start=index == 0)
         if index == 20:
-            beats += geometry_b + pll_packet(8, 1, 1)
+            beats += geometry_b + pll_packet(8, 0, 0)
 
     # kernels for volume 1, reserved bits set
     beats += kernel_packet(RANGE_KERNEL, linear_table(), reserved=0xA5A5)
-    beats += kernel_packet(AZIMUTH_KERNEL, lanczos_table(0.7), reserved=0x5A5A)
+    beats += kernel_packet(AZIMUTH_KERNEL, swing_table(), reserved=0x5A5A)
     beats += kernel_packet(ELEVATION_KERNEL, lanczos_table(1.0), reserved=0xFFFF)
 
     # volume 1, kernel packet among its planes
@@ -220,11 +234,14 @@ def edges_case():
     planes = [tissue_plane(rng, index) for index in range(3)]
     volumes.append((geometry_for(scan, grid), planes))
 
-    # single plane, one voxel per row, every row index
+    # One voxel per row and every row index, in four planes 1.5 degrees apart
+    # on both sides of the axis. The fine plane step puts el_scale above 4096,
+    # and the last row lies in cell 2, so cell 3 still visits the finished z.
     scan = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
-                first_plane=-2.0, plane_step=4.0, planes=1)
-    grid = Grid(size=(1, 256, 2), origin=(2.0, -3.0, 50.0), step=(0.0, 6 / 255, 10.0))
-    volumes.append((geometry_for(scan, grid), [smooth_plane(rng, 0)]))
+                first_plane=-3.0, plane_step=1.5, planes=4)
+    grid = Grid(size=(1, 256, 1), origin=(2.0, -3.0, 50.0), step=(0.0, 4 / 255, 0.0))
+    planes = [smooth_plane(rng, index) for index in range(4)]
+    volumes.append((geometry_for(scan, grid), planes))
 
     # The CORDIC angle falls by 4 LSB from y = 11 to y = 12, so row 12 belongs
     # to cell 1 but is emitted in cell 2 and has its elevation phase raised to 0.
@@ -236,9 +253,32 @@ def edges_case():
     planes = [tissue_plane(rng, 0), constant_plane(0), smooth_plane(rng, 2), constant_plane(255)]
     volumes.append((geometry, planes))
 
+    # One row for every z index, all in cells 2 and 3
+    scan = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-3.0, plane_step=1.5, planes=4)
+    grid = Grid(size=(1, 1, 256), origin=(1.0, 1.0, 20.0), step=(0.0, 0.0, 0.25))
+    planes = [tissue_plane(rng, index) for index in range(4)]
+    volumes.append((geometry_for(scan, grid), planes))
+
     beats = standard_kernels()
     for geometry, planes in volumes:
         beats += geometry_packet(geometry) + volume_packets(planes)
+
+    # Two one-plane volumes follow the volume of every z index. It frees slot 0
+    # at its first row and then takes long enough that the second one starts
+    # before its last voxel has left the partitions. Three volumes are then in
+    # flight, and the kernels that follow must wait until all of them drain.
+    small = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
+                 first_plane=-2.0, plane_step=4.0, planes=1)
+    for grid in (Grid(size=(4, 2, 2), origin=(-4.0, -1.0, 30.0), step=(2.0, 1.0, 6.0)),
+                 Grid(size=(3, 3, 1), origin=(-3.0, -0.5, 40.0), step=(3.0, 0.5, 0.0))):
+        beats += geometry_packet(geometry_for(small, grid)) + volume_packets([smooth_plane(rng, 0)])
+    beats += kernel_packets(linear_table(), lanczos_table(0.6), lanczos_table(1.0))
+    scan = Scan(sample_spacing=0.5, first_sample=15.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-3.0, plane_step=3.0, planes=2)
+    grid = Grid(size=(6, 4, 2), origin=(-9.0, -1.5, 35.0), step=(3.5, 1.0, 8.0))
+    beats += geometry_packet(geometry_for(scan, grid))
+    beats += volume_packets([tissue_plane(rng, 0), extremes_plane(rng, 1)])
     return beats
 
 
