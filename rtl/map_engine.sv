@@ -56,7 +56,6 @@ module map_engine
   logic [2:0] cfg_addr_reg;
   logic [63:0] cfg_data_reg;
   logic cfg_start_reg;
-  logic cfg_clk;
   logic ring_claim_reg;
   logic [5:0] ring_claim_plane_reg;
   logic ring_claim_vol_reg;
@@ -168,14 +167,10 @@ module map_engine
     ring_load_missing_reg <= ring_load_missing;
   end
 
-  clock_gate u_cfg_gate (
-    .clk         (clk),
-    .enable      (cfg_wr),
-    .test_enable (scan_en),
-    .gated_clk   (cfg_clk)
-  );
-
-  always_ff @(posedge cfg_clk) begin
+  // The configuration inputs load every cycle. A clock gate enabled straight
+  // from cfg_wr missed its check, because the gate's clock pin sits ahead of
+  // the registers while the port budget counts from their mean arrival.
+  always_ff @(posedge clk) begin
     cfg_addr_reg <= cfg_addr;
     cfg_data_reg <= cfg_data;
   end

@@ -56,3 +56,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, scan_en is 0 in functional operation"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[30]", "cfg_data[31]"]
+reason = "bits 31:30 are reserved in every geometry beat, so the map engine reads none of them"
