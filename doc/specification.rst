@@ -57,6 +57,14 @@ Levels and sizes
      -
      - obstructs M1-M4
 
+The cell counts are the planned estimates. The first synthesis of each level
+(runs, First synthesis) gave 13,037 cells for a four-lane partition (8,920
+with two lanes), about 23,000 for the map engine, whose 256-entry row table
+alone holds 2,300 flops, and about 12,000 for the top without the blocks. Four
+lanes come nearest the partition's plan, so ``RANGE_LANES`` is 4. The
+partition is smaller than planned and the map engine larger. Neither was
+padded or cut.
+
 There are 41 SRAM macros: 40 in the partitions and the elevation kernel table
 at the top. The size parameter is ``RANGE_LANES`` (package ``scv_pkg``), 2 or 4
 and planned 4. With four lanes every beam of the window has its own range
@@ -75,6 +83,41 @@ leave the port divided by the number of ``vox_clk`` cycles from the first to the
 last voxel of the sustained workload. It must be at least 0.9375 with four
 lanes. With ``vox_ready`` high, no refill and full-width rows it is exactly 1.
 At 1.125 GHz this is 1.055e9 voxels/s, or 62.9 volumes/s of a 256-cubed grid.
+
+Floorplan
+---------
+
+The outline is 405 x 270 um, exactly 3:2, with the core 1.08 um inside it on
+the row grid. The blocks are sized from their own utilization targets, so
+their outlines follow from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - outline
+     - utilization
+     - what sets it
+   * - ``plane_part``
+     - 138.78 x 113.13 um
+     - 54%
+     - four macro columns of 16.72 um, two 10 um channels between outer and
+       inner columns, and a datapath column sized for the logic
+   * - ``map_engine``
+     - 66.69 x 124.2 um
+     - 60%
+     - logic only, in the west strip's height
+
+The four partitions stand in a 2 x 2 block against the south edge, the north
+row mirrored about x so that every partition's pins face the horizontal middle
+channel. The vertical channel is 12 um. The horizontal channel is what the
+height leaves: 270 um less the core margins, two partitions of 113.13 um and a
+north strip of at least 32 um (the PLL's 20 um plus its 5 um keep-out on both
+sides, and 2 um to spare) gives 10.53 um. The map engine stands in the west
+strip at the channel's west end, with the input FIFO, parser and refill. The
+east strip is 28.4 um wide, the most that keeps the combine, the output FIFO
+and the voxel port flops within 30 um of the east pins. The PLL stands against
+the north edge above the vertical channel, pins facing south.
 
 Stream packets
 --------------
