@@ -139,3 +139,21 @@ this file explain the runs that decided something.
      - 4,462
      - 45,119 after one round
      - 75,198 um2, 70%
+   * - ``map_engine_cfg_inputs``
+     - ``map_engine``
+     - detailed route, views, GDS
+     - 2.1 (sign-off -0.3)
+     - 0 (sign-off -0.3)
+     - 4.3
+     - 0
+     - 0
+     - 5,012 um2, 64%
+   * - ``top_place_final_views``
+     - ``scan_converter`` (routed block views of the same commit)
+     - placement
+     - 61.3
+     - 0
+     - 0.2
+     - not routed
+     - not routed
+     - 74,922 um2, 69%
