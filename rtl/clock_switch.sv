@@ -8,6 +8,7 @@ module clock_switch (
   input  logic clk_ref,
   input  logic clk_pll,
   input  logic rst_n,
+  input  logic ref_rst_n,
   input  logic scan_mode,
   input  logic select_pll,
   output logic ref_active,
@@ -31,11 +32,22 @@ module clock_switch (
   assign want_pll = select_pll & ~scan_mode;
 
   // reference side
+  // The reference side also forgets the PLL side in its own reset. The
+  // asynchronous clear already empties the PLL side, but a PLL side that
+  // holds a stale report behind a stopped clock would otherwise keep the core
+  // without any clock.
   always_ff @(posedge clk_ref) begin
-    pll_seen <= {pll_seen[0], pll_report};
-    ref_enable <= ~want_pll & ~pll_seen[1];
-    ref_report <= ref_enable;
-    pll_allowed <= want_pll & ~ref_report;
+    if (!ref_rst_n) begin
+      pll_seen <= 2'b00;
+      ref_enable <= 1'b1;
+      ref_report <= 1'b1;
+      pll_allowed <= 1'b0;
+    end else begin
+      pll_seen <= {pll_seen[0], pll_report};
+      ref_enable <= ~want_pll & ~pll_seen[1];
+      ref_report <= ref_enable;
+      pll_allowed <= want_pll & ~ref_report;
+    end
   end
 
   // PLL side

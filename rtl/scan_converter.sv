@@ -43,6 +43,7 @@ module scan_converter
   logic       select_pll;
   logic       ref_active;
   logic       pll_active;
+  logic       ref_rst_n;
 
   imaging_pll u_pll (
     .ref_clk (ref_clk),
@@ -58,6 +59,7 @@ module scan_converter
     .clk_ref    (ref_clk),
     .clk_pll    (clk_pll),
     .rst_n      (rst_n),
+    .ref_rst_n  (ref_rst_n),
     .scan_mode  (scan_mode),
     .select_pll (select_pll),
     .ref_active (ref_active),
@@ -79,7 +81,6 @@ module scan_converter
   // Resets
   logic core_rst_n;
   logic core_clear_n;
-  logic ref_rst_n;
   logic fabric_rst_n;
   logic fabric_clear_n;
 
