@@ -547,7 +547,10 @@ that state. To apply new settings the control moves the core back to the
 reference clock, reprograms the PLL and waits for lock again. ``pll_bypass`` is
 a static strap that keeps the PLL powered down and the core on the reference
 clock. A static mux after the switch selects ``clk_ref`` whenever
-``pll_bypass`` or ``scan_mode`` is high.
+``pll_bypass`` or ``scan_mode`` is high. The switch's PLL-side flops clear
+asynchronously on ``rst_n``, and its reference side also returns to the
+reference clock in the reference domain's own reset, so the core gets a clock
+even when the PLL output has stopped with its side of the switch set.
 
 Resets
 ------
