@@ -36,13 +36,14 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC := constraints/$(1).sdc
 $(1)_SETUP := $(FLOW_LIB) flow/$(1)/setup.tcl $$($(1)_SDC) $$(wildcard tools/hooks/*.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-equivalence $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-equivalence $(1)-picture
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-gplace: $$($(1)_DIR)/3_gplace.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-eco: $$($(1)_DIR)/6_eco.odb
 $(1)-final: $$($(1)_DIR)/final.gds $$(foreach corner,slow typical fast,$$($(1)_DIR)/$(1)_$$(corner).lib)
 
 # Synthesis at the slow corner
@@ -78,9 +79,16 @@ $$($(1)_DIR)/stamps/route: FORCE $$($(1)_DIR)/4_cts.odb
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/stamps/route
 	$$(LAYOUT) flow/$(1)/route.tcl > $$(@D)/5_route.log 2>&1 || (tail -20 $$(@D)/5_route.log; false)
 
-# Hand-off views, one session a corner, and the GDS
-$$($(1)_DIR)/stamps/views: FORCE $$($(1)_DIR)/5_route.odb
+# Timing ECO on the routed database and its extracted parasitics
+# A level that meets the margin is passed on unchanged.
+$$($(1)_DIR)/stamps/eco: FORCE $$($(1)_DIR)/5_route.odb
 	$$(call stamp,$$($(1)_DIR)/5_route.odb $$($(1)_DIR)/5_route.spef $$($(1)_SETUP))
+$$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
+	LEVEL=$(1) $$(LAYOUT) flow/lib/eco.tcl > $$(@D)/6_eco.log 2>&1 || (tail -20 $$(@D)/6_eco.log; false)
+
+# Hand-off views, one session a corner, and the GDS
+$$($(1)_DIR)/stamps/views: FORCE $$($(1)_DIR)/6_eco.odb
+	$$(call stamp,$$($(1)_DIR)/6_eco.odb $$($(1)_DIR)/6_eco.spef $$($(1)_SETUP))
 $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/final.def &: $$($(1)_DIR)/stamps/views
 	LEVEL=$(1) CORNERS=slow $$(LAYOUT) flow/lib/views.tcl > $$($(1)_DIR)/views_slow.log 2>&1 || (tail -20 $$($(1)_DIR)/views_slow.log; false)
 $$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/stamps/views

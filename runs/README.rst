@@ -157,3 +157,12 @@ this file explain the runs that decided something.
      - not routed
      - not routed
      - 74,922 um2, 69%
+   * - ``map_engine_eco``
+     - ``map_engine``, buffer flavours on late input paths
+     - detailed route, ECO, views, GDS
+     - 6.1 (sign-off 3.5)
+     - 0 (sign-off 0)
+     - 4.3 (sign-off 3.9)
+     - 0
+     - 0
+     - 5,012 um2, 64%

@@ -4,8 +4,8 @@
 source flow/lib/setup.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set corner [lindex $corners 0]
-read_db build/$level/5_route.odb
-read_spef build/$level/5_route.spef
+read_db build/$level/6_eco.odb
+read_spef build/$level/6_eco.spef
 
 # The views are written from constraints without port drivers, because a
 # driver's delay on the clock port would count into every arc of the model.
