@@ -1,0 +1,29 @@
+name,figure,value
+map_engine,bench_steady_voxels_per_cycle,1
+map_engine,bench_voxels_per_cycle,0.964539
+map_engine,cell_area_um2,4972.96
+map_engine,core_area_um2,7807.59
+map_engine,die_area_um2,8213.5
+map_engine,excepted_endpoints,0
+map_engine,exceptions,1
+map_engine,hold_slack_ns,0.003863
+map_engine,period_ns,0.889
+map_engine,power_mw,7.6474
+map_engine,setup_slack_ns,0.003533
+map_engine,synth_cells,23027
+map_engine,timed_endpoints,32388
+map_engine,wire_length_um,125554
+plane_part,bench_steady_voxels_per_cycle,1
+plane_part,bench_voxels_per_cycle,0.964539
+plane_part,cell_area_um2,1978.49
+plane_part,core_area_um2,15160.7
+plane_part,die_area_um2,15700.2
+plane_part,excepted_endpoints,0
+plane_part,exceptions,1
+plane_part,hold_slack_ns,0.005622
+plane_part,period_ns,0.889
+plane_part,power_mw,66.3878
+plane_part,setup_slack_ns,0.017316
+plane_part,synth_cells,11032
+plane_part,timed_endpoints,10694
+plane_part,wire_length_um,99204.1
