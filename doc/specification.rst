@@ -104,7 +104,7 @@ their outlines follow from the RTL:
      - four macro columns of 16.72 um, two 10 um channels between outer and
        inner columns, and a datapath column sized for the logic
    * - ``map_engine``
-     - 66.69 x 124.2 um
+     - 66.42 x 123.66 um
      - 60%
      - logic only, in the west strip's height
 

@@ -19,7 +19,8 @@ The design is described in `doc/specification.rst` (the plan of record),
 The design is **not signed off**. Every level is placed on its designed
 floorplan at 889 ps, and both blocks are routed to GDS. The top does not route
 yet: global routing overflows in the east strip, where the combine and the
-48-entry output FIFO stand. The open items, each with its figure, are in
+48-entry output FIFO stand. The map engine passed every check of its last whole sign-off run but one
+stale open-item row, which is now removed. The open items, each with its figure, are in
 `signoff/pending`.
 
 | target | limit | measured | source |
@@ -28,20 +29,20 @@ yet: global routing overflows in the east strip, where the combine and the
 | throughput, `vox_ready` high, no refill | exactly 1 | 1.000 | bench run `test=steady` |
 | issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, all twelve runs |
 | `plane_part` setup at SS, hold at SS and FF | 0 ps or more | +17.3 ps, +5.6 ps | whole sign-off run, `runs/plane_part_signoff.rst` |
-| `map_engine` setup at SS | 0 ps or more | -0.33 ps on one input path | sign-off timing, `runs/map_engine_cfg_inputs.rst` |
+| `map_engine` setup at SS, hold | 0 ps or more | +3.5 ps, +3.9 ps | whole sign-off run, `runs/map_engine_signoff.rst` |
 | top setup at SS | 0 ps or more | +61.3 ps after placement (estimate) | `top_place_final_views` in `runs/README.rst` |
 | `plane_part` utilization | 54% | 55.1% | whole sign-off run of `plane_part` |
-| `map_engine` utilization | 60% | 62% placed, 64% routed | `map_engine_cfg_inputs` |
+| `map_engine` utilization | 60% | 64.2% routed (open) | whole sign-off run of `map_engine` |
 | channels between partitions | at most 12 um | 12.0 um and 10.53 um | `make channel-check` |
 | SLVT share at each level | at most 35% | 9.2%, 15.2%, 14.7% | `make slvt-check`, `runs/checks.rst` |
 | forwarded clock against the voxel flops | within 30 ps at SS and FF | 27.6 ps and 20.2 ps on the placed top (estimate) | `runs/top_clock.rst` |
-| static IR drop | 1.4% top, 0.6% each block | not measured by sign-off yet | |
+| static IR drop | 1.4% top, 0.6% each block | `map_engine` 0.30%; partition and top not measured yet | whole sign-off run of `map_engine` |
 | coverage | 90% of lines and branches | 100% and 100% in `plane_part` | whole sign-off run of `plane_part` |
 | mutants | 85% overall, 70% in control | 100% and 95% in `plane_part`; the other levels pass their bars | sign-off mutant check |
 
 Timing figures rest on the SRAMs' typical-only timing view under a 10% derate,
 so they are estimates. The block outlines follow from their RTL at their
-utilization targets: 138.78 x 113.13 um for `plane_part` and 66.69 x 124.2 um
+utilization targets: 138.78 x 113.13 um for `plane_part` and 66.42 x 123.66 um
 for `map_engine`. The top outline is 405 x 270 um.
 
 ## Tools
