@@ -58,9 +58,10 @@ Levels and sizes
      - obstructs M1-M4
 
 The cell counts are the planned estimates. The first synthesis of each level
-(runs, First synthesis) gave 13,037 cells for a four-lane partition (8,920
-with two lanes), about 23,000 for the map engine, whose 256-entry row table
-alone holds 2,300 flops, and about 12,000 for the top without the blocks. Four
+(run record First synthesis) gave 11,042 cells for a four-lane partition
+(8,920 with two lanes in a trial), 23,027 for the map engine, whose 256-entry
+row table alone holds 2,300 flops, and 13,261 for the top without the
+blocks. Four
 lanes come nearest the partition's plan, so ``RANGE_LANES`` is 4. The
 partition is smaller than planned and the map engine larger. Neither was
 padded or cut.
