@@ -37,3 +37,27 @@ an estimate only.
      - 138.78 x 113.13 um
    * - DRC markers outside the rules that stock blocks break
      - 0
+
+Second whole run
+----------------
+
+With the assertions armed by the first reset, the clock switch's reference
+side reset and the bench's core period, the same layout signs off
+(``runs/excerpts/plane_part_signoff.txt``, recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS plane_part: 27 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload (SRAMs at 3 and 1.5 mW each)
+     - 66.4 mW
+   * - static drop
+     - 0.45% against 0.6%

@@ -16,7 +16,8 @@ The design is described in `doc/specification.rst` (the plan of record),
 
 ## Status
 
-The design is **not signed off**. Every level is placed on its designed
+The design is **not signed off**. The partition `plane_part` signs off on
+its own (SIGNOFF PASS). Every level is placed on its designed
 floorplan at 889 ps, and both blocks are routed to GDS. The top does not route
 yet: global routing overflows in the east strip, where the combine and the
 48-entry output FIFO stand. The map engine passed every check of its last whole sign-off run but one
@@ -28,7 +29,7 @@ stale open-item row, which is now removed. The open items, each with its figure,
 | throughput, sustained workload | at least 0.9375 voxels per cycle | 0.9645 | bench run `test=workload` |
 | throughput, `vox_ready` high, no refill | exactly 1 | 1.000 | bench run `test=steady` |
 | issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, all twelve runs |
-| `plane_part` setup at SS, hold at SS and FF | 0 ps or more | +17.3 ps, +5.6 ps | whole sign-off run, `runs/plane_part_signoff.rst` |
+| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps | second whole sign-off run, `runs/plane_part_signoff.rst` |
 | `map_engine` setup at SS, hold | 0 ps or more | +3.5 ps, +3.9 ps | whole sign-off run, `runs/map_engine_signoff.rst` |
 | top setup at SS | 0 ps or more | +61.3 ps after placement (estimate) | `top_place_final_views` in `runs/README.rst` |
 | `plane_part` utilization | 54% | 55.1% | whole sign-off run of `plane_part` |
@@ -36,7 +37,7 @@ stale open-item row, which is now removed. The open items, each with its figure,
 | channels between partitions | at most 12 um | 12.0 um and 10.53 um | `make channel-check` |
 | SLVT share at each level | at most 35% | 9.2%, 15.2%, 14.7% | `make slvt-check`, `runs/checks.rst` |
 | forwarded clock against the voxel flops | within 30 ps at SS and FF | 27.6 ps and 20.2 ps on the placed top (estimate) | `runs/top_clock.rst` |
-| static IR drop | 1.4% top, 0.6% each block | `map_engine` 0.30%; partition and top not measured yet | whole sign-off run of `map_engine` |
+| static IR drop | 1.4% top, 0.6% each block | `plane_part` 0.45%, `map_engine` 0.30%; top not measured yet | whole sign-off runs of the blocks |
 | coverage | 90% of lines and branches | 100% and 100% in `plane_part` | whole sign-off run of `plane_part` |
 | mutants | 85% overall, 70% in control | 100% and 95% in `plane_part`; the other levels pass their bars | sign-off mutant check |
 
