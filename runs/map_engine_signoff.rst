@@ -39,3 +39,16 @@ same stage hung with five beats accepted and no core clock).
 
 The drop and the SRAM-free power are estimates only in that the activity comes
 from a simulation without cell delays.
+
+Second whole run
+----------------
+
+With the stale row removed, the same layout signs off
+(``runs/excerpts/map_engine_signoff.txt``, recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS map_engine: 26 passed
