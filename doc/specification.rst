@@ -116,9 +116,12 @@ height leaves: 270 um less the core margins, two partitions of 113.13 um and a
 north strip of at least 32 um (the PLL's 20 um plus its 5 um keep-out on both
 sides, and 2 um to spare) gives 10.53 um. The map engine stands in the west
 strip at the channel's west end, with the input FIFO, parser and refill. The
-east strip is 28.4 um wide, the most that keeps the combine, the output FIFO
-and the voxel port flops within 30 um of the east pins. The PLL stands against
-the north edge above the vertical channel, pins facing south.
+east strip is 28.4 um wide, the most that keeps the combine and the voxel port
+flops within 30 um of the east pins. The output FIFO's register file stands in
+the north strip's east end, next to the strip. Only full-cycle paths join it
+to the combine and to the port, so it needs no place beside the pins, and the
+strip keeps its room for the combine. The PLL stands against the north edge
+above the vertical channel, pins facing south.
 
 Stream packets
 --------------
@@ -407,12 +410,19 @@ alike and raises it to 12.
 Credits
 ~~~~~~~
 
-The output FIFO has 48 entries. The map engine starts with 48 credits, spends
-one for each voxel that it issues and gets one back for each voxel that leaves
-the port (``credit_return``, one cycle after the transfer). The loop from an
-issue to the credit coming back is 19 cycles when the FIFO is empty: 16 cycles
-to the FIFO write, one to ``vox_valid``, one to ``credit_return`` and one to
-the credit count. With ``vox_ready`` high the map engine never runs out of
+The output FIFO has 48 entries: a register file of 46 words, a skid register
+and the port register. The register file is read whenever the skid register is
+empty. The word read goes to the port register if that is empty or its voxel
+is taken in the same cycle, and to the skid register otherwise. The read
+decision comes from flops alone, so ``vox_ready`` reaches only the clock gates
+of the two port registers and a few control flops.
+
+The map engine starts with 48 credits, spends one for each voxel that it
+issues and gets one back for each voxel that leaves the port
+(``credit_return``, one cycle after the transfer). The loop from an issue to
+the credit coming back is 19 cycles when the FIFO is empty: 16 cycles to the
+FIFO write, one to ``vox_valid``, one to ``credit_return`` and one to the
+credit count. With ``vox_ready`` high the map engine never runs out of
 credits, so it issues every cycle.
 
 Refill write slots

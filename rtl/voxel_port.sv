@@ -1,9 +1,12 @@
 // Output FIFO and voxel port. Voxels from the combine are written into a
-// register file, and the port register takes the oldest one whenever it is
-// empty or its voxel is accepted. The port register is the last of the FIFO's
-// entries, so the register file holds one fewer. The port data and the read
-// pointer load through one clock gate, so that vox_ready reaches only that
-// gate, vox_valid and the credit flop.
+// register file. Two registers at the port hold the last entries of the
+// FIFO: the port register, which drives the outputs, and a skid register,
+// which catches the voxel read in the cycle that vox_ready falls. The
+// register file reads whenever the skid register is empty, a decision made
+// from flops alone, so vox_ready reaches only the port registers' clock
+// gates and a few control flops. The register file and its read multiplexer
+// can then stand away from the east pins, a whole cycle from the port.
+// The register file holds two fewer entries than the FIFO.
 module voxel_port
   import scv_pkg::*;
 (
@@ -29,7 +32,7 @@ module voxel_port
   output logic       credit_return
 );
 
-  localparam int WORDS = OUT_FIFO_DEPTH - 1;
+  localparam int WORDS = OUT_FIFO_DEPTH - 2;
   localparam int POINTER_WIDTH = $clog2(WORDS);
 
   typedef struct packed {
@@ -80,20 +83,48 @@ module voxel_port
   end
 
   // Read side
+  // The register file reads while the skid register is empty. The voxel read
+  // goes to the port register if that is empty or being emptied, and to the
+  // skid register otherwise.
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic                     read_lap;
   logic                     empty;
   logic                     full;
-  logic                     take;
-  logic                     port_load;
-  logic                     port_clk;
+  logic                     read;
+  logic                     skid_valid;
   voxel_t                   head;
+  voxel_t                   skid;
 
   assign empty = (write_pointer == read_pointer) && (write_lap == read_lap);
   assign full = (write_pointer == read_pointer) && (write_lap != read_lap);
-  assign take = !empty && (vox_ready || !vox_valid);
-  assign port_load = take || !rst_n;
+  assign read = !empty && !skid_valid;
   assign head = word[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_lap <= 1'b0;
+    end else if (read) begin
+      read_pointer <= (read_pointer == POINTER_WIDTH'(WORDS - 1)) ? '0 : read_pointer + 1'b1;
+      read_lap <= read_lap ^ (read_pointer == POINTER_WIDTH'(WORDS - 1));
+    end
+  end
+
+  // Port and skid registers
+  // Each loads through a clock gate, so that vox_ready reaches only the two
+  // gates' enables, vox_valid, skid_valid and the credit flop. The port gate
+  // also opens in reset, to clear the markers.
+  logic   port_free;
+  logic   port_load;
+  logic   skid_load;
+  logic   port_clk;
+  logic   skid_clk;
+  voxel_t port_next;
+
+  assign port_free = !vox_valid || vox_ready;
+  assign port_load = (port_free && (skid_valid || read)) || !rst_n;
+  assign skid_load = !port_free && read;
+  assign port_next = skid_valid ? skid : head;
 
   clock_gate u_port_gate (
     .clk         (clk),
@@ -102,35 +133,41 @@ module voxel_port
     .gated_clk   (port_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    if (!rst_n) begin
-      read_pointer <= '0;
-      read_lap <= 1'b0;
-    end else begin
-      read_pointer <= (read_pointer == POINTER_WIDTH'(WORDS - 1)) ? '0 : read_pointer + 1'b1;
-      read_lap <= read_lap ^ (read_pointer == POINTER_WIDTH'(WORDS - 1));
-    end
-  end
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
 
-  // Port register
-  // The markers are control outputs, so they clear in reset even though the
-  // register file behind them has no reset.
-  always_ff @(posedge port_clk) begin
-    vox_data <= head.data;
-    vox_row_end <= rst_n && head.row_end;
-    vox_vol_end <= rst_n && head.vol_end;
-    vox_row_y <= head.row_y;
-    vox_row_z <= head.row_z;
-  end
-
-  // vox_valid stays on the free-running clock, because it must also clear
-  // when the last voxel leaves and nothing is loaded.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vox_valid <= 1'b0;
-    end else if (vox_ready || !vox_valid) begin
-      vox_valid <= !empty;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        vox_valid <= skid_valid || read;
+      end
+      if (port_free) begin
+        skid_valid <= 1'b0;
+      end else if (read) begin
+        skid_valid <= 1'b1;
+      end
     end
+  end
+
+  // The data registers have no reset. The markers are control outputs, so
+  // they clear in reset.
+  always_ff @(posedge port_clk) begin
+    vox_data <= port_next.data;
+    vox_row_end <= rst_n && port_next.row_end;
+    vox_vol_end <= rst_n && port_next.vol_end;
+    vox_row_y <= port_next.row_y;
+    vox_row_z <= port_next.row_z;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= head;
   end
 
   // Credits
@@ -154,5 +191,8 @@ module voxel_port
 
   // The credit loop keeps the FIFO from overflowing.
   no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(voxel_write && full));
+
+  // The skid register fills only while the port register holds a voxel.
+  skid_behind_port: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(skid_valid && !vox_valid));
 
 endmodule
