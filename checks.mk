@@ -7,7 +7,7 @@ CHECK_LEVELS := plane_part map_engine scan_converter
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_pll.v
 
-.PHONY: checks reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check
+.PHONY: checks reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing
 checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check
 
 # Four-state reset check of the top RTL
@@ -121,3 +121,24 @@ channel_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 3_place
 channel-check:
 	@test -n "$(channel_def)" || (echo "FAIL  channel widths: the top has no layout"; false)
 	$(PYTHON) scripts/check_channels.py $(channel_def) $(call block_lef,plane_part)
+
+# Flat timing of the top with its blocks as netlists and extracted
+# parasitics, every mode at SS and FF, one session each and four at a time
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/scan_converter.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/6_eco.spef
+FLAT_CASES := $(foreach corner,slow fast,$(foreach mode,func bypass shift,$(corner)_$(mode)))
+
+flat-timing:
+	@test -f "$(FLAT_TOP_SPEF)" || (echo "FAIL  flat timing: no extracted parasitics of the top ($(FLAT_TOP_SPEF))"; false)
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -k -j 4 $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/$(case).log) \
+	  || (echo "FAIL  flat timing, logs and reports in $(FLAT_DIR)"; false)
+
+$(FLAT_DIR)/%.log: FORCE
+	@mkdir -p $(@D)
+	@CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) THREADS=1 REPORT_DIR=$(@D) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  timeout 1800 $(LAYOUT) scripts/flat_timing.tcl > $@ 2>&1; status=$$?; \
+	  grep -E '^flat timing .*(PASS|FAIL)' $@ || tail -5 $@; \
+	  test $$status = 0 && grep -q '^flat timing $(subst _, ,$*) setup .* PASS$$' $@
