@@ -414,8 +414,8 @@ The output FIFO has 48 entries: a register file of 46 words, a skid register
 and the port register. The register file is read whenever the skid register is
 empty. The word read goes to the port register if that is empty or its voxel
 is taken in the same cycle, and to the skid register otherwise. The read
-decision comes from flops alone, so ``vox_ready`` reaches only the clock gates
-of the two port registers and a few control flops.
+decision comes from flops alone, so ``vox_ready`` reaches only the enables of
+the two port registers and a few control flops, all beside the east pins.
 
 The map engine starts with 48 credits, spends one for each voxel that it
 issues and gets one back for each voxel that leaves the port

@@ -3,8 +3,8 @@
 // FIFO: the port register, which drives the outputs, and a skid register,
 // which catches the voxel read in the cycle that vox_ready falls. The
 // register file reads whenever the skid register is empty, a decision made
-// from flops alone, so vox_ready reaches only the port registers' clock
-// gates and a few control flops. The register file and its read multiplexer
+// from flops alone, so vox_ready reaches only the port and skid registers'
+// enables and a few control flops. The register file and its read multiplexer
 // can then stand away from the east pins, a whole cycle from the port.
 // The register file holds two fewer entries than the FIFO.
 module voxel_port
@@ -111,34 +111,18 @@ module voxel_port
   end
 
   // Port and skid registers
-  // Each loads through a clock gate, so that vox_ready reaches only the two
-  // gates' enables, vox_valid, skid_valid and the credit flop. The port gate
-  // also opens in reset, to clear the markers.
+  // Both load through enables on the free-running clock. A clock gate would
+  // need its enable well ahead of the registers' clock, which the short
+  // budget of vox_ready can't spare.
   logic   port_free;
   logic   port_load;
   logic   skid_load;
-  logic   port_clk;
-  logic   skid_clk;
   voxel_t port_next;
 
   assign port_free = !vox_valid || vox_ready;
-  assign port_load = (port_free && (skid_valid || read)) || !rst_n;
+  assign port_load = port_free && (skid_valid || read);
   assign skid_load = !port_free && read;
   assign port_next = skid_valid ? skid : head;
-
-  clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_load),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,16 +142,28 @@ module voxel_port
 
   // The data registers have no reset. The markers are control outputs, so
   // they clear in reset.
-  always_ff @(posedge port_clk) begin
-    vox_data <= port_next.data;
-    vox_row_end <= rst_n && port_next.row_end;
-    vox_vol_end <= rst_n && port_next.vol_end;
-    vox_row_y <= port_next.row_y;
-    vox_row_z <= port_next.row_z;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vox_row_end <= 1'b0;
+      vox_vol_end <= 1'b0;
+    end else if (port_load) begin
+      vox_row_end <= port_next.row_end;
+      vox_vol_end <= port_next.vol_end;
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid <= head;
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      vox_data <= port_next.data;
+      vox_row_y <= port_next.row_y;
+      vox_row_z <= port_next.row_z;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid <= head;
+    end
   end
 
   // Credits
