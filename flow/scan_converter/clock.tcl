@@ -21,8 +21,11 @@ foreach inst [$block getInsts] {
 }
 if {$port_flop eq ""} { error "no voxel port flop for vox_clk to follow" }
 set leaf [[$port_flop findITerm CLK] getNet]
+set root_net [$port getNet]
 $port disconnect
-set forwarded [odb::dbNet_create $block vox_clk_forwarded]
+# The port's own net keeps the port's name in the netlist and parasitics.
+$root_net rename clk_core_root
+set forwarded [odb::dbNet_create $block vox_clk]
 $forwarded setSigType CLOCK
 $port connect $forwarded
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] vox_clk_buffer]

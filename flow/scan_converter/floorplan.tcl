@@ -104,19 +104,30 @@ set pll_keepout [list [expr {$pll_x - $pll_halo}] [expr {$pll_y - $pll_halo}] \
   [expr {$pll_x + $pll_width + $pll_halo}] $core_top]
 create_blockage -region $pll_keepout
 
-# The combine's adders would otherwise fill the east end of the horizontal
-# channel, where the partial sums turn into the east strip, and crowd out
-# their wires. A soft blockage keeps placement out of the last 60 um of the
-# channel and still lets repair put buffers there.
+# The combine's gates would otherwise spill from the east strip into the
+# east end of the horizontal channel, where the partial sums turn into the
+# strip, and the wires between them and the strip overflow the channel's
+# mouth. A blockage keeps every cell out of the last 60 um of the channel.
 set mouth [list [expr {$east_x + $partition_width - $mouth_keepout}] [expr {$south_y + $partition_height}] \
   [expr {$east_x + $partition_width}] $north_y]
-create_blockage -soft -region $mouth
+create_blockage -region $mouth
 
 # Rows and taps
 # Row pieces under 14 um, as in the vertical channel, would get no tap and
 # go.
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width 14
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# No cell may stand under the channel mouth's blockage, taps included. Its
+# rows stay empty, so they need none.
+lassign [lmap value $mouth { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }] mouth_x1 mouth_y1 mouth_x2 mouth_y2
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $mouth_x1 && [$box xMin] < $mouth_x2 && [$box yMax] > $mouth_y1 && [$box yMin] < $mouth_y2} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 source flow/scan_converter/power.tcl
 
@@ -148,9 +159,12 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # Placement regions
 # The clock switch and the static mux form the root of the core tree. They
 # sit just south of the PLL's keep-out, above the vertical channel where
-# the trunk starts. The voxel port's own flops stay beside their pins, and
-# the combine and the output FIFO in the east strip between the elevation
-# table and those pins.
+# the trunk starts. The voxel port's flops, its skid register and the credit
+# flop stay beside their pins, so that the logic from vox_ready to them is
+# local. The combine stands in the east strip from 30 um below the elevation
+# table's foot up to 60 um above the horizontal channel. The output FIFO's
+# register file and pointers take the north strip's east end, since only
+# full-cycle paths join them to the combine and the port.
 set block [ord::get_db_block]
 set pin_ys {}
 foreach port [get_ports {vox_*}] {
@@ -160,15 +174,30 @@ set root_box [list [expr {$west_x + $partition_width}] [expr {$north_y + $partit
   $east_x [expr {$pll_y - $pll_halo}]]
 set port_box [list [expr {$core_right - $port_flop_reach}] [expr {[tcl::mathfunc::min {*}$pin_ys] - $port_flop_reach}] \
   $core_right [expr {[tcl::mathfunc::max {*}$pin_ys] + $port_flop_reach}]]
-set east_box [list [expr {$east_x + $partition_width + $block_halo}] $table_y \
-  $core_right [expr {$north_y + $voxel_pin_span}]]
-foreach {region_name box patterns} [list \
-    clock_root $root_box {u_clock_switch.* u_clock_mux.*} \
-    voxel_port $port_box {u_voxel_port.vox_*} \
-    voxel_side $east_box {u_voxel_port.* u_combine.*}] {
+set east_box [list [expr {$east_x + $partition_width + $block_halo}] [expr {$table_y - $combine_reach}] \
+  $core_right [expr {$north_y + $combine_height}]]
+set fifo_box [list [expr {$east_x + $partition_width - $fifo_reach}] [expr {$north_y + $partition_height + $block_halo}] \
+  $core_right $core_top]
+
+# The legalizer gives each site to one region, so the combine's region takes
+# the east strip around the port's box, not over it.
+lassign $east_box east_x1 east_y1 east_x2 east_y2
+lassign $port_box port_x1 port_y1 port_x2 port_y2
+set combine_boxes [list \
+  [list $east_x1 $east_y1 $east_x2 $port_y1] \
+  [list $east_x1 $port_y1 $port_x1 $port_y2] \
+  [list $east_x1 $port_y2 $east_x2 $east_y2]]
+
+foreach {region_name boxes patterns} [list \
+    clock_root [list $root_box] {u_clock_switch.* u_clock_mux.*} \
+    voxel_port [list $port_box] {u_voxel_port.vox_* u_voxel_port.skid* u_voxel_port.credit_return*} \
+    output_fifo [list $fifo_box] {u_voxel_port.entry* u_voxel_port.write_* u_voxel_port.read_*} \
+    voxel_side $combine_boxes {u_voxel_port.* u_combine.*}] {
   set region [odb::dbRegion_create $block $region_name]
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+  }
   set members 0
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL"} continue
@@ -178,6 +207,58 @@ foreach {region_name box patterns} [list \
   }
   puts "region $region_name: $members cells"
 }
+
+# Gates of the regions
+# Synthesis names gates without their module, so the patterns above catch
+# only registers and clock gates. The placer keeps other cells out of a
+# region, and a region's own gates would then be pushed out into the channel
+# and the strip's ends, far from their registers. A gate joins a region when
+# every register in its fan-out cone lies in that region and its fan-in cone
+# holds one of them or no register at all. Ports, macros and blocks count as
+# no register. The FIFO's read multiplexer, fed from the FIFO alone, then
+# stays free between the FIFO and the port, while the port's own selects
+# join the port.
+proc is_register {inst} {
+  regexp {^(DFF|SDF|ASYNC_DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]
+}
+
+proc cone_regions {inst direction} {
+  global cone_memo
+  set key "$direction [$inst getId]"
+  if {[info exists cone_memo($key)]} { return $cone_memo($key) }
+  set cone_memo($key) {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {($direction eq "out") != [$iterm isOutputSignal]} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ($direction eq "out") == [$other isOutputSignal]} continue
+      if {[[$neighbour getMaster] isBlock]} continue
+      if {[is_register $neighbour]} {
+        set region [$neighbour getRegion]
+        lappend found [expr {$region eq "NULL" ? "none" : [$region getName]}]
+      } else {
+        lappend found {*}[cone_regions $neighbour $direction]
+      }
+    }
+  }
+  set cone_memo($key) [lsort -unique $found]
+  return $cone_memo($key)
+}
+
+set joined [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [is_register $inst]} continue
+  set regions [cone_regions $inst out]
+  set sources [cone_regions $inst in]
+  if {[llength $regions] == 1 && $regions ne "none" && ([llength $sources] == 0 || $regions in $sources)} {
+    [$block findRegion $regions] addInst $inst
+    dict incr joined $regions
+  }
+}
+dict for {region_name count} $joined { puts "region $region_name: $count gates joined" }
 
 report_design_area
 run_hook floorplan

@@ -12,10 +12,12 @@ foreach name $block_names {
   set view_dir build/$name
   if {![file exists $view_dir/$name.lef]} { set view_dir build/scan_converter/estimates }
   read_lef $view_dir/$name.lef
-  foreach corner {slow fast} { read_liberty -corner $corner $view_dir/${name}_$corner.lib }
+  foreach corner $corners { read_liberty -corner $corner $view_dir/${name}_$corner.lib }
 }
 read_lef macros/imaging_pll.lef
-foreach {corner tag} {slow ss fast ff} { read_liberty -corner $corner macros/imaging_pll_$tag.lib }
+foreach corner $corners {
+  read_liberty -corner $corner macros/imaging_pll_[dict get {slow ss typical tt fast ff} $corner].lib
+}
 
 # Floorplan
 # The outline is exactly 3:2 and lands on the site and row grid, with
@@ -41,8 +43,11 @@ set east_strip 28.4
 set engine_gap 8.0
 set block_halo 1.08
 set pll_halo 5.0
-set voxel_pin_span 60.0
+set voxel_pin_span 30.0
+set combine_height 60.0
 set mouth_keepout 60.0
+set combine_reach 30.0
+set fifo_reach 80.0
 set port_flop_reach 10.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

@@ -57,6 +57,26 @@ proc snake {flops direction} {
   lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
 }
 
+# Index of the flop nearest a port, passing by names that match a pattern
+proc nearest_flop {order port_name skip} {
+  lassign [[[ord::get_db_block] findBTerm $port_name] getFirstPinLocation] found px py
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach inst $order {
+    if {$skip eq "" || ![string match $skip [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
 foreach {source chains} $chains_of {
   # Each chain takes a band of equal count, north to south. It runs east
   # through the band's north half and back west through its south half,
@@ -69,6 +89,18 @@ foreach {source chains} $chains_of {
     set band [lrange $flops $first [expr {$first + $per_chain - 1}]]
     set half [expr {[llength $band] / 2}]
     set order [concat [snake [lrange $band 0 [expr {$half - 1}]] 1] [snake [lrange $band $half end] -1]]
+
+    # Ends next to the ports
+    # The link from scan_in to the first flop is timed against the port's
+    # input budget in every mode, so the chain starts at the flop nearest
+    # its scan_in pin, and ends at the flop nearest its scan_out pin. A
+    # synchronizer's first stage may not end a chain, since the scan output
+    # would then follow a flop that can go metastable.
+    set first [nearest_flop $order "scan_in\[$chain\]" {}]
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+    set last [nearest_flop [lrange $order 1 end] "scan_out\[$chain\]" *first_stage*]
+    incr last
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$previous eq "NULL"} { error "scan_in\[$chain\] has no net" }
