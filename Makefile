@@ -8,7 +8,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 
 .PHONY: all ci-layout FORCE
-all: plane_part-final map_engine-final
+all: plane_part-final map_engine-final scan_converter-final
 FORCE:
 
 # CI: the partition through global placement, its checks and its equivalence
@@ -117,3 +117,24 @@ $(foreach level,plane_part map_engine,$(eval $(call block_rules,$(level))))
 
 include flow/scan_converter/top.mk
 include checks.mk
+
+# Sign-off
+# Every level is built to GDS and its views, the sign-off command runs on
+# each in turn, and then the project's own checks. Each run's report is kept
+# under build/signoff/LEVEL and its figures in runs/signoff.csv. Only a
+# SIGNOFF PASS counts, so a level whose misses are all listed as open still
+# fails the target.
+SIGNOFF_LEVELS := plane_part map_engine scan_converter
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: signoff
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(level)-final)
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  mkdir -p $(BUILD)/signoff_logs; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff_logs/$$level.log 2>&1; \
+	  tail -1 $(BUILD)/signoff_logs/$$level.log; \
+	  tail -1 $(BUILD)/signoff_logs/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; false; fi

@@ -8,7 +8,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_pll.v
 
 .PHONY: checks reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing
-checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check
+checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing
 
 # Four-state reset check of the top RTL
 # A copy of the RTL list with one file swapped shows the check failing.

@@ -22,6 +22,9 @@ if {[sta::worst_slack -max] >= $setup_margin} {
   file copy -force build/$level/5_route.odb build/$level/6_eco.odb
   file copy -force build/$level/5_route.def build/$level/6_eco.def
   file copy -force build/$level/5_route.spef build/$level/6_eco.spef
+  # A copy keeps its source's date, which would leave it older than the
+  # stage's stamp and redo the stage on every call.
+  foreach name {6_eco.odb 6_eco.def 6_eco.spef} { file mtime build/$level/$name [clock seconds] }
   exit
 }
 

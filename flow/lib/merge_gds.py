@@ -11,6 +11,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block or macro")
+    parser.add_argument("--block-gds", action="append", default=[], help="GDS of a hardened block")
+    parser.add_argument("--abstract", action="append", default=[], help="macro kept as its abstract")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -20,6 +23,7 @@ def main():
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x64", "fakeram7_128x64")]
+    lefs += [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.lef_files = lefs
     options.lefdef_config.read_lef_with_def = False
 
@@ -29,9 +33,15 @@ def main():
 
     # Cell layouts replace the LEF abstracts. The SRAMs have no layout in the
     # kit and keep their abstract, pins and obstructions.
+    # A hardened block's GDS holds the kit's cells too. Those are skipped, so
+    # that each cell is drawn once.
     cells = db.Layout()
     for path in sorted(glob.glob(os.path.join(platform, "gds", "*.gds"))):
         cells.read(path)
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    for path in arguments.block_gds:
+        cells.read(path, block_options)
     replaced = 0
     missing = []
     for cell in list(layout.each_cell()):
@@ -44,7 +54,8 @@ def main():
         cell.clear()
         cell.copy_tree(source)
         replaced += 1
-    unexpected = [name for name in missing if not name.startswith(("fakeram", "VIA", "via")) and "_VIA" not in name]
+    kept = ("fakeram", "VIA", "via") + tuple(arguments.abstract)
+    unexpected = [name for name in missing if not name.startswith(kept) and "_VIA" not in name]
     print(f"{replaced} cells from the kit's GDS, kept as abstracts: {sorted(set(missing) - set(unexpected))[:8]}")
     if unexpected:
         raise SystemExit(f"cells without a layout: {unexpected[:10]}")

@@ -70,3 +70,40 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/grt
 scan_converter-picture: $(TOP_DIR)/3_place.odb
 	DEF=$(TOP_DIR)/3_place.def PNG=$(TOP_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/scan_converter/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+# Detailed route, antenna repair, fill and extraction
+.PHONY: scan_converter-route scan_converter-eco scan_converter-final
+scan_converter-route: $(TOP_DIR)/5_route.odb
+scan_converter-eco: $(TOP_DIR)/6_eco.odb
+scan_converter-final: $(TOP_DIR)/final.gds $(foreach corner,$(view_corners),$(TOP_DIR)/scan_converter_$(corner).lib)
+
+$(TOP_DIR)/stamps/route: FORCE $(TOP_DIR)/5_1_grt.odb
+	$(call stamp,$(TOP_DIR)/5_1_grt.odb $(TOP_SETUP) flow/scan_converter/detail.tcl flow/scan_converter/boundary.tcl)
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
+	$(LAYOUT) flow/scan_converter/detail.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; false)
+
+# Timing ECO on the routed top, as for the blocks
+$(TOP_DIR)/stamps/eco: FORCE $(TOP_DIR)/5_route.odb
+	$(call stamp,$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_SETUP))
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/eco
+	LEVEL=scan_converter $(LAYOUT) flow/lib/eco.tcl > $(@D)/6_eco.log 2>&1 || (tail -20 $(@D)/6_eco.log; false)
+
+# Hand-off views of the whole block, one session a corner, and the GDS with
+# the blocks' layouts merged in. The PLL stays an abstract.
+$(TOP_DIR)/stamps/views: FORCE $(TOP_DIR)/6_eco.odb
+	$(call stamp,$(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SETUP))
+$(TOP_DIR)/scan_converter_slow.lib $(TOP_DIR)/final.def &: $(TOP_DIR)/stamps/views
+	LEVEL=scan_converter CORNERS=slow $(LAYOUT) flow/lib/views.tcl > $(TOP_DIR)/views_slow.log 2>&1 || (tail -20 $(TOP_DIR)/views_slow.log; false)
+$(TOP_DIR)/scan_converter_%.lib: $(TOP_DIR)/stamps/views
+	LEVEL=scan_converter CORNERS=$* $(LAYOUT) flow/lib/views.tcl > $(TOP_DIR)/views_$*.log 2>&1 || (tail -20 $(TOP_DIR)/views_$*.log; false)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/lib/merge_gds.py $(BUILD)/plane_part/final.gds $(BUILD)/map_engine/final.gds
+	$(KLAYOUT_PYTHON) flow/lib/merge_gds.py $< $@ \
+	  --lef $(BUILD)/plane_part/plane_part.lef --lef $(BUILD)/map_engine/map_engine.lef --lef macros/imaging_pll.lef \
+	  --block-gds $(BUILD)/plane_part/final.gds --block-gds $(BUILD)/map_engine/final.gds --abstract imaging_pll \
+	  > $(TOP_DIR)/gds.log 2>&1 || (tail -20 $(TOP_DIR)/gds.log; false)
+
+# Picture of the routed top
+.PHONY: scan_converter-final-picture
+scan_converter-final-picture: $(TOP_DIR)/final.def
+	DEF=$< PNG=$(TOP_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/scan_converter/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1
