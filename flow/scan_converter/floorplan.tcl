@@ -179,6 +179,13 @@ set east_box [list [expr {$east_x + $partition_width + $block_halo}] [expr {$tab
 set fifo_box [list [expr {$east_x + $partition_width - $fifo_reach}] [expr {$north_y + $partition_height + $block_halo}] \
   $core_right $core_top]
 
+# The FIFO's register file, with its broadcast write data and its 46-way
+# read multiplexer, needs more wire than its cells' area suggests. At the
+# placer's density of 60% it piled up against the east strip, and the
+# detailed route left 2,400 violations in that corner. A density limit
+# spreads it over the whole box.
+create_blockage -region $fifo_box -max_density $fifo_density
+
 # The legalizer gives each site to one region, so the combine's region takes
 # the east strip around the port's box, not over it.
 lassign $east_box east_x1 east_y1 east_x2 east_y2
@@ -215,9 +222,11 @@ foreach {region_name boxes patterns} [list \
 # and the strip's ends, far from their registers. A gate joins a region when
 # every register in its fan-out cone lies in that region and its fan-in cone
 # holds one of them or no register at all. Ports, macros and blocks count as
-# no register. The FIFO's read multiplexer, fed from the FIFO alone, then
-# stays free between the FIFO and the port, while the port's own selects
-# join the port.
+# no register. A gate that none of the regions claims so joins the region of
+# its fan-in cone, if that is one region alone. The port's selects, fed from
+# the port's flops and the FIFO's head, then join the port, while the FIFO's
+# read multiplexer, fed from the FIFO alone, stays in the FIFO's region and
+# sends only its 26 outputs to the port.
 proc is_register {inst} {
   regexp {^(DFF|SDF|ASYNC_DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]
 }
@@ -256,6 +265,9 @@ foreach inst [$block getInsts] {
   if {[llength $regions] == 1 && $regions ne "none" && ([llength $sources] == 0 || $regions in $sources)} {
     [$block findRegion $regions] addInst $inst
     dict incr joined $regions
+  } elseif {[llength $sources] == 1 && $sources ne "none"} {
+    [$block findRegion $sources] addInst $inst
+    dict incr joined $sources
   }
 }
 dict for {region_name count} $joined { puts "region $region_name: $count gates joined" }

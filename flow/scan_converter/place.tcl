@@ -10,6 +10,13 @@ run_hook place
 global_placement -timing_driven -density $place_density
 source flow/scan_converter/stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+
+# The output FIFO's density limit steers global placement only. The
+# legalizer counts it as lost room and would refuse the FIFO's cells, so it
+# is removed before legalization.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 detailed_placement
 save_stage scan_converter 3_gplace 1
 

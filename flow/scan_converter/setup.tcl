@@ -48,6 +48,7 @@ set combine_height 60.0
 set mouth_keepout 60.0
 set combine_reach 30.0
 set fifo_reach 80.0
+set fifo_density 30
 set port_flop_reach 10.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
