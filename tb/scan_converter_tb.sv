@@ -513,6 +513,39 @@ module scan_converter_tb;
     lock_seen = pll_locked === 1'b1;
   end
 
+  // Core clock after rst_n
+  // The PLL control cannot move the switch until lock has been seen for 16
+  // ref_clk cycles, so for that long after rst_n rises every vox_clk edge must
+  // be a ref_clk edge. The short wait lets the ref_clk process of the same
+  // instant record its edge first.
+  localparam int REFERENCE_CYCLES_AFTER_RESET = 16;
+
+  real last_ref_edge = -1.0;
+  real vox_edge;
+  int  reference_cycles_left = 0;
+
+  always @(posedge rst_n) begin
+    reference_cycles_left = REFERENCE_CYCLES_AFTER_RESET;
+  end
+
+  always @(posedge ref_clk) begin
+    last_ref_edge = $realtime;
+    if (reference_cycles_left > 0) begin
+      reference_cycles_left--;
+    end
+  end
+
+  always @(posedge vox_clk) begin
+    if (reference_cycles_left > 0 && rst_n) begin
+      vox_edge = $realtime;
+      #0.1;
+      if (vox_edge - last_ref_edge > 0.001) begin
+        fail($sformatf("vox_clk rose at %0.3f ns, %0.3f ns after the last ref_clk edge, within %0d ref_clk cycles of rst_n rising",
+                       vox_edge, vox_edge - last_ref_edge, REFERENCE_CYCLES_AFTER_RESET));
+      end
+    end
+  end
+
   // Watchdog
   initial begin
     forever begin
