@@ -152,6 +152,10 @@ if {$mode eq "shift"} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports pll_bypass]
   # The strap never changes while the design runs.
   set_false_path -hold -from [get_ports pll_bypass]
+  # The reset bypass also carries both resets to s_axis_tready, where the
+  # bound above would leave no time after the port's output budget. That
+  # path gets the whole shift period less the budget.
+  set_max_delay $core_period -from [get_ports {rst_n s_axis_aresetn}] -to [get_ports s_axis_tready]
 }
 
 # The PLL's lock rises asynchronously and is synchronized and debounced by
