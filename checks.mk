@@ -96,7 +96,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_flush_rules,$(level))))
 # SKEW_ESTIMATE=1 measures the latest placed top on placement estimates.
 SKEW_CORNERS := slow fast
 skew_def = $(if $(SKEW_ESTIMATE),$(call scan_def,scan_converter),$(firstword $(wildcard $(TOP_DIR)/final.def $(TOP_DIR)/5_route.def)))
-skew_spef = $(if $(SKEW_ESTIMATE),,$(wildcard $(TOP_DIR)/5_route.spef))
+skew_spef = $(if $(SKEW_ESTIMATE),,$(firstword $(wildcard $(TOP_DIR)/6_eco.spef $(TOP_DIR)/5_route.spef)))
 block_lib = $(firstword $(wildcard $(BUILD)/$(1)/$(1)_$(2).lib $(TOP_ESTIMATES)/$(1)_$(2).lib))
 
 skew_log = $(CHECK_DIR)/clock_skew_$(1).log

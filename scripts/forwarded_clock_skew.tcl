@@ -48,7 +48,7 @@ foreach port [get_ports {vox_data* vox_valid vox_row_end vox_vol_end vox_row_y* 
     if {$driver eq ""} break
     if {[$driver findITerm CLK] ne "NULL"} {
       set flop $driver
-    } elseif {[regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
       set net [[$driver findITerm A] getNet]
     } else {
       break
@@ -59,6 +59,9 @@ foreach port [get_ports {vox_data* vox_valid vox_row_end vox_vol_end vox_row_y* 
 }
 
 # Arrivals of the rising edge, late and early
+# The timing graph must exist before a pin's arrival is asked for, or the
+# query crashes the timer.
+report_worst_slack -max
 proc arrivals {pin} {
   list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
 }

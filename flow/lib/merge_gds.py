@@ -31,8 +31,9 @@ def main():
     layout.read(arguments.def_file, options)
     top = layout.top_cell()
 
-    # Cell layouts replace the LEF abstracts. The SRAMs have no layout in the
-    # kit and keep their abstract, pins and obstructions.
+    # Cell layouts replace the LEF abstracts. The SRAMs and the PLL have no
+    # layout and stay as empty cells of their LEF names, which sign-off
+    # takes as black boxes with their LEF pins.
     # A hardened block's GDS holds the kit's cells too. Those are skipped, so
     # that each cell is drawn once.
     cells = db.Layout()
@@ -59,7 +60,10 @@ def main():
     print(f"{replaced} cells from the kit's GDS, kept as abstracts: {sorted(set(missing) - set(unexpected))[:8]}")
     if unexpected:
         raise SystemExit(f"cells without a layout: {unexpected[:10]}")
-    layout.write(arguments.gds_file)
+    # Without a date in the header, the same layout gives the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.gds_file, save_options)
 
 
 if __name__ == "__main__":

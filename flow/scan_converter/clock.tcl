@@ -8,11 +8,28 @@ run_hook clock
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -max_skew $clock_max_skew
 
+# Clock gate sizes
+# Sign-off limits the clock slew at register and gate pins to 60 ps at TT.
+# Repair before the tree sizes some clock gates up to the DC variants, whose
+# CLK pin is 6.4 fF against 2.4 fF for ICGx4, and a leaf of nine of them
+# reached 63 ps at TT. With the tree built below each gate, ICGx4 drives its
+# branch as well, so the DC gates go back to it.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^ICGx(6p67|8)DC_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
+    incr resized
+  }
+}
+puts "DC clock gates back to ICGx4: $resized"
+detailed_placement
+
 # Forwarded clock
 # The RTL drives vox_clk from the root of the core tree, which is 300 um
-# from the east edge. The port moves to the leaf net of the voxel port
-# flops, through one buffer placed among those flops, so that it follows
-# their clock arrival at every corner.
+# from the east edge. The port moves to a twin of the leaf buffer that
+# clocks the voxel port flops, fed from the same net and placed beside it,
+# so that it follows their clock arrival at every corner. A buffer behind
+# the leaf put the port 23 to 38 ps after the flops at SS.
 set block [ord::get_db_block]
 set port [$block findBTerm vox_clk]
 set port_flop ""
@@ -21,6 +38,12 @@ foreach inst [$block getInsts] {
 }
 if {$port_flop eq ""} { error "no voxel port flop for vox_clk to follow" }
 set leaf [[$port_flop findITerm CLK] getNet]
+set leaf_buffer ""
+foreach iterm [$leaf getITerms] {
+  if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+}
+if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} { error "the voxel port flops' leaf net has no buffer" }
+set branch [[$leaf_buffer findITerm A] getNet]
 set root_net [$port getNet]
 $port disconnect
 # The port's own net keeps the port's name in the netlist and parasitics.
@@ -28,10 +51,10 @@ $root_net rename clk_core_root
 set forwarded [odb::dbNet_create $block vox_clk]
 $forwarded setSigType CLOCK
 $port connect $forwarded
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] vox_clk_buffer]
-[$buffer findITerm A] connect $leaf
+set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] vox_clk_buffer]
+[$buffer findITerm A] connect $branch
 [$buffer findITerm Y] connect $forwarded
-lassign [$port_flop getLocation] x y
+lassign [$leaf_buffer getLocation] x y
 $buffer setLocation $x $y
 $buffer setPlacementStatus PLACED
 global_connect

@@ -2,7 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/scan_converter/setup.tcl
-open_stage scan_converter 5_1_grt
+open_stage scan_converter 5_3_shift
 set ::clock_tree_built 1
 read_constraints scan_converter
 set_propagated_clock [all_clocks]
@@ -13,7 +13,7 @@ run_hook detail
 # The long top nets into the blocks' pins get diodes on global routes, ahead
 # of the detailed route that would otherwise have to be redone for them.
 check_antennas
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -ratio_margin 30
 detailed_placement
 check_placement
 

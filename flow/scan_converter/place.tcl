@@ -21,9 +21,16 @@ detailed_placement
 save_stage scan_converter 3_gplace 1
 
 # Electrical repair
+# Every port that switches gets a cell of its own at the pin. The static and
+# test inputs are held by case analysis, under which repair passes their
+# nets by, so they are released while repair gives them buffer trees. Their
+# sign-off slew limit is that of every other pin.
+unset_case_analysis [get_ports {scan_en scan_mode pll_bypass}]
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
+read_constraints scan_converter
 
 # Timing repair
 # Setup at the slow corner, hold at both. The clocks are still ideal, so

@@ -81,4 +81,3 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
 set hold_margin 4
-set forward_buffer BUFx4_ASAP7_75t_SL

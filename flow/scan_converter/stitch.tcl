@@ -24,7 +24,7 @@ proc clock_source {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set iterm [$inst findITerm A]
     } else {
       return ""

@@ -71,14 +71,25 @@ scan_converter-picture: $(TOP_DIR)/3_place.odb
 	DEF=$(TOP_DIR)/3_place.def PNG=$(TOP_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/scan_converter/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
+# Hold repair in bypass and then in shift, where the reference clock runs
+# the core tree
+$(TOP_DIR)/stamps/bypass: FORCE $(TOP_DIR)/5_1_grt.odb
+	$(call stamp,$(TOP_DIR)/5_1_grt.odb $(TOP_SETUP) flow/scan_converter/modes.tcl)
+$(TOP_DIR)/5_2_bypass.odb: $(TOP_DIR)/stamps/bypass
+	MODE=bypass $(LAYOUT) flow/scan_converter/modes.tcl > $(@D)/5_2_bypass.log 2>&1 || (tail -20 $(@D)/5_2_bypass.log; false)
+$(TOP_DIR)/stamps/shift: FORCE $(TOP_DIR)/5_2_bypass.odb
+	$(call stamp,$(TOP_DIR)/5_2_bypass.odb $(TOP_SETUP) flow/scan_converter/modes.tcl)
+$(TOP_DIR)/5_3_shift.odb: $(TOP_DIR)/stamps/shift
+	MODE=shift $(LAYOUT) flow/scan_converter/modes.tcl > $(@D)/5_3_shift.log 2>&1 || (tail -20 $(@D)/5_3_shift.log; false)
+
 # Detailed route, antenna repair, fill and extraction
 .PHONY: scan_converter-route scan_converter-eco scan_converter-final
 scan_converter-route: $(TOP_DIR)/5_route.odb
 scan_converter-eco: $(TOP_DIR)/6_eco.odb
 scan_converter-final: $(TOP_DIR)/final.gds $(foreach corner,$(view_corners),$(TOP_DIR)/scan_converter_$(corner).lib)
 
-$(TOP_DIR)/stamps/route: FORCE $(TOP_DIR)/5_1_grt.odb
-	$(call stamp,$(TOP_DIR)/5_1_grt.odb $(TOP_SETUP) flow/scan_converter/detail.tcl flow/scan_converter/boundary.tcl)
+$(TOP_DIR)/stamps/route: FORCE $(TOP_DIR)/5_3_shift.odb
+	$(call stamp,$(TOP_DIR)/5_3_shift.odb $(TOP_SETUP) flow/scan_converter/detail.tcl flow/scan_converter/boundary.tcl)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 	$(LAYOUT) flow/scan_converter/detail.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; false)
 
