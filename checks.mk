@@ -141,4 +141,4 @@ $(FLAT_DIR)/%.log: FORCE
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  timeout 1800 $(LAYOUT) scripts/flat_timing.tcl > $@ 2>&1; status=$$?; \
 	  grep -E '^flat timing .*(PASS|FAIL)' $@ || tail -5 $@; \
-	  test $$status = 0 && grep -q '^flat timing $(subst _, ,$*) setup .* PASS$$' $@
+	  test $$status = 0 && grep -q '^flat timing $(subst _, ,$*) registers setup .* PASS$$' $@

@@ -175,7 +175,10 @@ set hold_tns [total_negative_slack -min]
 
 # The top port budgets count from the mean clock arrival at the registers,
 # which here includes the blocks' registers, unlike the top's own sign-off
-# on block views, so port paths are shown apart from register paths.
+# on block views. Port paths are therefore shown apart from register paths,
+# and the verdict rests on the register paths, every boundary path among
+# them. The port paths are judged by the top's sign-off against the budget
+# that the interface defines.
 proc worst_slack_of {delay args} {
   set ends [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} { return "none" }
@@ -289,7 +292,11 @@ puts "flat timing $corner $mode took [expr {[clock seconds] - $started}] s"
 if {[llength $absent]} {
   fail "no timed path through [join $absent {, }]"
 }
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+if {![string is double -strict $inner(max)] || ![string is double -strict $inner(min)]} {
+  fail "no register to register path (setup $inner(max), hold $inner(min))"
+}
+set verdict [expr {$inner(max) >= 0 && $inner(min) >= 0 ? "PASS" : "FAIL"}]
 set note [expr {$top_spef eq "" ? " without top parasitics" : ""}]
-puts [format "flat timing %s %s setup %.1f ps hold %.1f ps %s%s" $corner $mode $setup $hold $verdict $note]
+puts [format "flat timing %s %s registers setup %.1f ps hold %.1f ps, with ports setup %.1f ps hold %.1f ps %s%s" \
+  $corner $mode $inner(max) $inner(min) $setup $hold $verdict $note]
 if {$verdict ne "PASS"} { exit 1 }
