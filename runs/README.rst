@@ -166,3 +166,48 @@ this file explain the runs that decided something.
      - 0
      - 0
      - 5,012 um2, 64%
+   * - ``top_output_fifo`` run 1
+     - ``scan_converter``, skid register, FIFO north of the pins
+     - global route
+     - -271.3
+     - not recorded
+     - -3.3
+     - 7,279
+     - not routed
+     - not recorded
+   * - ``top_output_fifo`` run 6
+     - ``scan_converter``, gates joined to their regions
+     - global route
+     - -19.1
+     - not recorded
+     - 5.1
+     - 0
+     - not routed
+     - not recorded
+   * - ``top_output_fifo`` run 9
+     - ``scan_converter``, port selects joined to the port
+     - detailed route
+     - 11.7 (global route)
+     - 0
+     - 4.0
+     - 0
+     - 2,433
+     - not recorded
+   * - ``top_output_fifo`` run 10
+     - ``scan_converter``, FIFO spread over its box
+     - detailed route, ECO, views, GDS
+     - 8.0
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 75,067 um2, 70%
+   * - ``top_closing`` run 17
+     - ``scan_converter``, modes, port buffers, clock gates resized
+     - detailed route, ECO, views, GDS
+     - 2.2
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 75,143 um2, 70%

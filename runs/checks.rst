@@ -2,9 +2,49 @@ checks
 ======
 
 These are the project's own checks beside sign-off, run with ``make checks``
-on the layouts that stood in ``build/`` at the time: the routed partition and
-map engine, and the top after its clock tree. Each was also run once on an
-input with one fault put in by hand, and failed there.
+on the layouts that stood in ``build/``. The first table is the run on the
+routed top of ``top_closing`` run 17 and the routed blocks. The sections
+below describe each check, the earlier runs on the top before it was routed,
+and the faulty inputs on which each check was seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+     - figure
+   * - four-state reset (``reset-check``)
+     - top RTL, four cases
+     - pass
+     - no control output unknown after the pulse in any case
+   * - four-state reset on the netlist (``reset-check-netlist``)
+     - routed top netlist with both blocks, three cases
+     - pass
+     - the same edge counts as the RTL
+   * - SLVT share (``slvt-check``)
+     - ``final.def`` of every level
+     - pass
+     - 9.2%, 15.2% and 9.0% against 35%
+   * - scan flush (``scan-flush``)
+     - the routed layouts, written out as netlists
+     - pass
+     - 2, 2 and 14 chains, 21,499 scan flops at the top, every chain at its
+       traced length
+   * - forwarded clock skew (``clock-skew-check``)
+     - the routed top, extracted parasitics
+     - pass
+     - 12.3 ps at SS and 9.0 ps at FF against 30 ps
+   * - channel widths (``channel-check``)
+     - ``final.def`` of the top
+     - pass
+     - 11.988 um vertical, 10.530 um horizontal
+   * - flat timing (``flat-timing``)
+     - all three netlists and their SPEF, three modes, SS and FF
+     - pass
+     - register paths at SS func +12.6 ps setup, +11.3 ps hold; see below
+
+The earlier run, on the routed blocks and the top after its clock tree:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +216,9 @@ The top's DEF has a net named ``vox_clk`` (the core clock mux output), while
 the port ``vox_clk`` sits on ``vox_clk_forwarded``. DEF keeps the two names
 apart, but in a Verilog netlist they short the mux to the forwarded clock
 buffer, and the first flush of the top failed on every core chain for that
-reason. The netlist script now renames such a net and prints a warning.
+reason. The netlist script now renames such a net and prints a warning, and
+the clock step renames the mux output's net to ``clk_core_root``, so that the
+port's own net is ``vox_clk`` in the netlist and the SPEF.
 
 Forwarded clock skew
 --------------------
@@ -206,7 +248,9 @@ figure, it gave:
      - 20.4 ps
 
 The difference is the delay of the port buffer that follows the flops' leaf
-net.
+net. The clock step now drives ``vox_clk`` from a twin of that leaf's buffer,
+fed from the same net, and on the routed top with extracted parasitics the
+check gives 12.3 ps at SS and 9.0 ps at FF.
 
 Channel widths
 --------------
@@ -215,6 +259,56 @@ The four partitions' outlines come from the top's DEF and the partition's
 LEF. Every pair that faces across a channel is measured. A copy of the DEF
 with ``u_plane1`` moved 4 um east failed on its vertical channel (15.988 um).
 
+Flat timing
+-----------
+
+One session per corner and mode links the top's routed netlist with the
+blocks' netlists as hierarchy, reads each block's SPEF under every instance
+of it and the top's own, and times the top's constraints with propagated
+clocks. The verdict rests on register paths, which include every path across
+a block's boundary. Port paths are reported apart, because the port budgets
+count from the mean clock arrival at the registers, and in the flat run that
+mean includes the blocks' registers. The top's sign-off judges the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - register setup (ps)
+     - register hold (ps)
+     - with ports, setup (ps)
+   * - SS func
+     - 12.6
+     - 11.3
+     - -19.5 (``vox_data[0]``)
+   * - SS bypass
+     - 342.5
+     - 11.3
+     - 253.0
+   * - SS shift
+     - 342.5
+     - 11.3
+     - 342.5
+   * - FF func
+     - 361.9
+     - 7.5
+     - 95.2
+   * - FF bypass
+     - 627.4
+     - 7.5
+     - 384.9
+   * - FF shift
+     - 627.4
+     - 7.5
+     - 627.4
+
+The worst boundary setup at SS func is ``credit_return`` into the map engine
+at 159.9 ps. Hold inside the blocks reads as it does in their own runs. A
+session takes about 12 s. The check failed on nine faulty inputs (a missing
+or cut SPEF, an unknown cell, a renamed block port, a removed clock net and
+others), and on the routed top with the partition's SPEF scaled to twenty
+times its capacitance (register setup -3,827 ps).
+
 Not checked
 -----------
 
@@ -222,5 +316,4 @@ The reset check on the netlist failed only on the two marker outputs that
 also fail on the RTL, and was not tried on a fault of its own. The scan flush
 does not see a link from a fabric-side flop into a reference-side one, nor a
 chain that mixes the core and reference clocks, since the core runs on the
-reference clock in shift. The forwarded clock skew has no figure on extracted
-parasitics until the top is routed.
+reference clock in shift. The flat timing does not judge the port paths.
