@@ -27,6 +27,19 @@ save_stage scan_converter 3_gplace 1
 # sign-off slew limit is that of every other pin.
 unset_case_analysis [get_ports {scan_en scan_mode pll_bypass}]
 buffer_ports
+
+# The placer keeps cells of no region out of every region, and the voxel
+# port's new buffers stood 90 um west of their pins, in the channel. They
+# join the port's region.
+set block [ord::get_db_block]
+set port_region [$block findRegion voxel_port]
+foreach bterm [$block getBTerms] {
+  if {![string match vox_* [$bterm getName]] || [$bterm getName] eq "vox_clk"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getRegion] eq "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} { $port_region addInst $inst }
+  }
+}
 estimate_parasitics -placement
 repair_design -slew_margin 20
 detailed_placement

@@ -55,17 +55,16 @@ add_pdn_connect -grid engine -layers {M5 M6}
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.08
 
 # Elevation table
-# Its M4 supply pins are crossed by M5 straps, which M6 straps tie to the
-# core's M7. With only the core's straps, at 5.4 um and 9.6 um, the table
-# dropped 3.1% at its pins, most of it along the thin M5 straps, so the
-# table's grid adds M5 straps between the core's and M6 straps at a quarter
-# of the core's pitch.
+# Its M4 supply pins are crossed by M5 straps, which the core's M6 straps tie
+# to M7. With only the core's 0.12 um M5 straps at 5.4 um, the table dropped
+# 3.1% at its pins, most of it along the M5 straps, so the table's grid adds
+# wide M5 straps halfway between the core's. Own M6 straps with their own
+# V6 cuts put those cuts too close to the core's (16 cut spacing faults at
+# the router).
 define_pdn_grid -macro -name table -cells fakeram7_128x64 -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid table -layer M5 -nets {VDD VSS} -width $m5_width -spacing 0.216 -pitch $m5_pitch -offset [expr {1.2 + $m5_pitch / 2}]
-add_pdn_stripe -grid table -layer M6 -nets {VDD VSS} -width $m6_width -spacing 0.352 -pitch [expr {$m6_pitch / 4}] -offset 0.8
+add_pdn_stripe -grid table -layer M5 -nets {VDD VSS} -width $table_m5_width -spacing 0.216 -pitch $m5_pitch -offset [expr {1.2 + $m5_pitch / 2}]
 add_pdn_connect -grid table -layers {M4 M5}
 add_pdn_connect -grid table -layers {M5 M6}
-add_pdn_connect -grid table -layers {M6 M7} -cut_pitch 0.08
 
 # PLL supply
 # VDDPLL and VSSPLL get a stack of their own over the PLL, from its M6

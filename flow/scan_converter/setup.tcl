@@ -57,6 +57,7 @@ set pin_layer_vertical M5
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.376
+set table_m5_width 0.504
 set m6_width 0.288
 set m6_pitch 9.6
 set m7_width 0.544
