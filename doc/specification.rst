@@ -88,9 +88,10 @@ At 1.125 GHz this is 1.055e9 voxels/s, or 62.9 volumes/s of a 256-cubed grid.
 Floorplan
 ---------
 
-The outline is 405 x 270 um, exactly 3:2, with the core 1.08 um inside it on
-the row grid. The blocks are sized from their own utilization targets, so
-their outlines follow from the RTL:
+The outline is 405 x 270 um, exactly 3:2 and on the site and row grid
+(7,500 sites of 0.054 um and 1,000 rows of 0.27 um), with the core 1.08 um
+inside it. Its area is 109,350 um2. The blocks are sized from their own
+utilization targets, so their outlines follow from the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +123,15 @@ the north strip's east end, next to the strip. Only full-cycle paths join it
 to the combine and to the port, so it needs no place beside the pins, and the
 strip keeps its room for the combine. The PLL stands against the north edge
 above the vertical channel, pins facing south.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL, the outline and the block outlines above are frozen from the first
+full pass, in which every level was routed to GDS and judged by a whole
+sign-off run.
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and the change names it.
 
 Stream packets
 --------------

@@ -68,141 +68,134 @@ lib = { slow = "$map_engine_views/map_engine_slow.lib", typical = "$map_engine_v
 # straps. The PLL's own pair lands on its stack above the macro.
 [power]
 sources.VDD = [
-  ["M9", 371.080, 20.000],
-  ["M9", 371.080, 60.000],
-  ["M9", 371.080, 100.000],
-  ["M9", 371.080, 140.000],
-  ["M9", 371.080, 180.000],
-  ["M9", 371.080, 220.000],
-  ["M9", 371.080, 260.000],
-  ["M9", 331.080, 20.000],
-  ["M9", 331.080, 60.000],
-  ["M9", 331.080, 100.000],
-  ["M9", 331.080, 140.000],
-  ["M9", 331.080, 180.000],
-  ["M9", 331.080, 220.000],
-  ["M9", 331.080, 260.000],
-  ["M9", 291.080, 20.000],
-  ["M9", 291.080, 60.000],
-  ["M9", 291.080, 100.000],
-  ["M9", 291.080, 140.000],
-  ["M9", 291.080, 180.000],
-  ["M9", 291.080, 220.000],
-  ["M9", 291.080, 260.000],
-  ["M9", 251.080, 20.000],
-  ["M9", 251.080, 60.000],
-  ["M9", 251.080, 100.000],
-  ["M9", 251.080, 140.000],
-  ["M9", 251.080, 180.000],
-  ["M9", 251.080, 220.000],
-  ["M9", 211.080, 20.000],
-  ["M9", 211.080, 60.000],
-  ["M9", 211.080, 100.000],
-  ["M9", 211.080, 140.000],
-  ["M9", 211.080, 180.000],
-  ["M9", 211.080, 220.000],
-  ["M9", 171.080, 20.000],
-  ["M9", 171.080, 60.000],
-  ["M9", 171.080, 100.000],
-  ["M9", 171.080, 140.000],
-  ["M9", 171.080, 180.000],
-  ["M9", 171.080, 220.000],
-  ["M9", 171.080, 260.000],
-  ["M9", 131.080, 20.000],
-  ["M9", 131.080, 60.000],
-  ["M9", 131.080, 100.000],
-  ["M9", 131.080, 140.000],
-  ["M9", 131.080, 180.000],
-  ["M9", 131.080, 220.000],
-  ["M9", 131.080, 260.000],
-  ["M9", 91.080, 20.000],
-  ["M9", 91.080, 60.000],
-  ["M9", 91.080, 100.000],
-  ["M9", 91.080, 140.000],
-  ["M9", 91.080, 180.000],
-  ["M9", 91.080, 220.000],
-  ["M9", 91.080, 260.000],
-  ["M9", 51.080, 20.000],
-  ["M9", 51.080, 60.000],
-  ["M9", 51.080, 100.000],
-  ["M9", 51.080, 140.000],
-  ["M9", 51.080, 180.000],
-  ["M9", 51.080, 220.000],
-  ["M9", 51.080, 260.000],
-  ["M9", 11.080, 20.000],
-  ["M9", 11.080, 60.000],
-  ["M9", 11.080, 100.000],
-  ["M9", 11.080, 140.000],
-  ["M9", 11.080, 180.000],
-  ["M9", 11.080, 220.000],
-  ["M9", 11.080, 260.000],
+  ["M9", 381.071, 20.000],
+  ["M9", 381.071, 60.000],
+  ["M9", 381.071, 100.000],
+  ["M9", 381.071, 140.000],
+  ["M9", 381.071, 180.000],
+  ["M9", 381.071, 220.000],
+  ["M9", 341.072, 20.000],
+  ["M9", 341.072, 60.000],
+  ["M9", 341.072, 100.000],
+  ["M9", 341.072, 140.000],
+  ["M9", 341.072, 180.000],
+  ["M9", 341.072, 220.000],
+  ["M9", 301.073, 20.000],
+  ["M9", 301.073, 60.000],
+  ["M9", 301.073, 100.000],
+  ["M9", 301.073, 140.000],
+  ["M9", 301.073, 180.000],
+  ["M9", 301.073, 220.000],
+  ["M9", 261.074, 20.000],
+  ["M9", 261.074, 60.000],
+  ["M9", 261.074, 100.000],
+  ["M9", 261.074, 140.000],
+  ["M9", 261.074, 180.000],
+  ["M9", 261.074, 220.000],
+  ["M9", 221.075, 20.000],
+  ["M9", 221.075, 60.000],
+  ["M9", 221.075, 100.000],
+  ["M9", 221.075, 140.000],
+  ["M9", 221.075, 180.000],
+  ["M9", 221.075, 220.000],
+  ["M9", 181.076, 20.000],
+  ["M9", 181.076, 60.000],
+  ["M9", 181.076, 100.000],
+  ["M9", 181.076, 140.000],
+  ["M9", 181.076, 180.000],
+  ["M9", 181.076, 220.000],
+  ["M9", 141.077, 20.000],
+  ["M9", 141.077, 60.000],
+  ["M9", 141.077, 100.000],
+  ["M9", 141.077, 140.000],
+  ["M9", 141.077, 180.000],
+  ["M9", 141.077, 220.000],
+  ["M9", 101.078, 20.000],
+  ["M9", 101.078, 60.000],
+  ["M9", 101.078, 100.000],
+  ["M9", 101.078, 140.000],
+  ["M9", 101.078, 180.000],
+  ["M9", 101.078, 220.000],
+  ["M9", 61.079, 20.000],
+  ["M9", 61.079, 60.000],
+  ["M9", 61.079, 100.000],
+  ["M9", 61.079, 140.000],
+  ["M9", 61.079, 180.000],
+  ["M9", 61.079, 220.000],
+  ["M9", 21.080, 20.000],
+  ["M9", 21.080, 60.000],
+  ["M9", 21.080, 100.000],
+  ["M9", 21.080, 140.000],
+  ["M9", 21.080, 180.000],
+  ["M9", 21.080, 220.000]
 ]
 sources.VSS = [
-  ["M9", 391.080, 40.000],
-  ["M9", 391.080, 80.000],
-  ["M9", 391.080, 120.000],
-  ["M9", 391.080, 160.000],
-  ["M9", 391.080, 200.000],
-  ["M9", 391.080, 240.000],
-  ["M9", 351.080, 40.000],
-  ["M9", 351.080, 80.000],
-  ["M9", 351.080, 120.000],
-  ["M9", 351.080, 160.000],
-  ["M9", 351.080, 200.000],
-  ["M9", 351.080, 240.000],
-  ["M9", 311.080, 40.000],
-  ["M9", 311.080, 80.000],
-  ["M9", 311.080, 120.000],
-  ["M9", 311.080, 160.000],
-  ["M9", 311.080, 200.000],
-  ["M9", 311.080, 240.000],
-  ["M9", 271.080, 40.000],
-  ["M9", 271.080, 80.000],
-  ["M9", 271.080, 120.000],
-  ["M9", 271.080, 160.000],
-  ["M9", 271.080, 200.000],
-  ["M9", 271.080, 240.000],
-  ["M9", 231.080, 40.000],
-  ["M9", 231.080, 80.000],
-  ["M9", 231.080, 120.000],
-  ["M9", 231.080, 160.000],
-  ["M9", 231.080, 200.000],
-  ["M9", 191.080, 40.000],
-  ["M9", 191.080, 80.000],
-  ["M9", 191.080, 120.000],
-  ["M9", 191.080, 160.000],
-  ["M9", 191.080, 200.000],
-  ["M9", 191.080, 240.000],
-  ["M9", 151.080, 40.000],
-  ["M9", 151.080, 80.000],
-  ["M9", 151.080, 120.000],
-  ["M9", 151.080, 160.000],
-  ["M9", 151.080, 200.000],
-  ["M9", 151.080, 240.000],
-  ["M9", 111.080, 40.000],
-  ["M9", 111.080, 80.000],
-  ["M9", 111.080, 120.000],
-  ["M9", 111.080, 160.000],
-  ["M9", 111.080, 200.000],
-  ["M9", 111.080, 240.000],
-  ["M9", 71.080, 40.000],
-  ["M9", 71.080, 80.000],
-  ["M9", 71.080, 120.000],
-  ["M9", 71.080, 160.000],
-  ["M9", 71.080, 200.000],
-  ["M9", 71.080, 240.000],
-  ["M9", 31.080, 40.000],
-  ["M9", 31.080, 80.000],
-  ["M9", 31.080, 120.000],
-  ["M9", 31.080, 160.000],
-  ["M9", 31.080, 200.000],
-  ["M9", 31.080, 240.000],
+  ["M9", 401.068, 40.000],
+  ["M9", 401.068, 80.000],
+  ["M9", 401.068, 120.000],
+  ["M9", 401.068, 160.000],
+  ["M9", 401.068, 200.000],
+  ["M9", 401.068, 240.000],
+  ["M9", 361.069, 40.000],
+  ["M9", 361.069, 80.000],
+  ["M9", 361.069, 120.000],
+  ["M9", 361.069, 160.000],
+  ["M9", 361.069, 200.000],
+  ["M9", 361.069, 240.000],
+  ["M9", 321.070, 40.000],
+  ["M9", 321.070, 80.000],
+  ["M9", 321.070, 120.000],
+  ["M9", 321.070, 160.000],
+  ["M9", 321.070, 200.000],
+  ["M9", 321.070, 240.000],
+  ["M9", 281.071, 40.000],
+  ["M9", 281.071, 80.000],
+  ["M9", 281.071, 120.000],
+  ["M9", 281.071, 160.000],
+  ["M9", 281.071, 200.000],
+  ["M9", 281.071, 240.000],
+  ["M9", 241.072, 40.000],
+  ["M9", 241.072, 80.000],
+  ["M9", 241.072, 120.000],
+  ["M9", 241.072, 160.000],
+  ["M9", 241.072, 200.000],
+  ["M9", 241.072, 240.000],
+  ["M9", 201.073, 40.000],
+  ["M9", 201.073, 80.000],
+  ["M9", 201.073, 120.000],
+  ["M9", 201.073, 160.000],
+  ["M9", 201.073, 200.000],
+  ["M9", 201.073, 240.000],
+  ["M9", 161.074, 40.000],
+  ["M9", 161.074, 80.000],
+  ["M9", 161.074, 120.000],
+  ["M9", 161.074, 160.000],
+  ["M9", 161.074, 200.000],
+  ["M9", 161.074, 240.000],
+  ["M9", 121.075, 40.000],
+  ["M9", 121.075, 80.000],
+  ["M9", 121.075, 120.000],
+  ["M9", 121.075, 160.000],
+  ["M9", 121.075, 200.000],
+  ["M9", 121.075, 240.000],
+  ["M9", 81.076, 40.000],
+  ["M9", 81.076, 80.000],
+  ["M9", 81.076, 120.000],
+  ["M9", 81.076, 160.000],
+  ["M9", 81.076, 200.000],
+  ["M9", 81.076, 240.000],
+  ["M9", 41.077, 40.000],
+  ["M9", 41.077, 80.000],
+  ["M9", 41.077, 120.000],
+  ["M9", 41.077, 160.000],
+  ["M9", 41.077, 200.000],
+  ["M9", 41.077, 240.000]
 ]
 sources.VDDPLL = [
-  ["M9", 241.632, 259.970],
+  ["M9", 241.632, 259.970]
 ]
 sources.VSSPLL = [
-  ["M9", 229.632, 264.970],
+  ["M9", 229.632, 264.970]
 ]
 
 [[inserted]]

@@ -42,6 +42,39 @@ foreach bterm [$block getBTerms] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20
+
+# The buffers of the scan enable tree belong to no region, so the placer
+# kept them out of the regions, and the branches into the combine ran in
+# from outside at 337 ps of slew at sign-off. A buffer whose loads are all
+# scan enable pins, or buffers already taken, in one region joins that
+# region, from the leaves of the tree up.
+set block [ord::get_db_block]
+set taken {}
+set joined 1
+while {$joined} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set regions {}
+    set tree 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "SE" && [lsearch -exact $taken [$load getName]] < 0} { set tree 0; break }
+      set region [$load getRegion]
+      lappend regions [expr {$region eq "NULL" ? "none" : [$region getName]}]
+    }
+    set regions [lsort -unique $regions]
+    if {$tree && [llength $regions] == 1 && $regions ne "none"} {
+      [$block findRegion $regions] addInst $inst
+      lappend taken [$inst getName]
+      incr joined
+    }
+  }
+}
+puts "scan enable buffers joined to their loads' region: [llength $taken]"
 detailed_placement
 read_constraints scan_converter
 

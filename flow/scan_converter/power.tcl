@@ -19,10 +19,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDPLL VS
 # Rails and M5/M6 straps match the partitions' own, so the top's areas
 # look like a block to the router. M7 straps run over everything and land
 # on the partitions' M6 strap pins. M8 and M9 form the mesh that the feed
-# points sit on.
+# points sit on. With the blocks' own power added at their pins, 1.6 um
+# straps at 20 and 40 um dropped 5.7% on VDD and 10.5% on VSS, most of it
+# along M9 and M8. The mesh now uses the layers' widest straps, 2 um, at
+# 12 um on M8 and at a third of the feed pitch on M9, so that every third
+# M9 strap of a net carries a column of feed points.
 set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
-set m9_spacing [expr {$feed_pitch / 2 - $m9_width}]
+# The M9 spacing rounds down to the manufacturing grid, or the pair no longer
+# fits its pitch.
+set m9_spacing [expr {floor(($m9_pitch / 2 - $m9_width) * 250) / 250.0}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -30,7 +36,7 @@ add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width $m5_width -spacing 0.
 add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width $m6_width -spacing 0.352 -pitch $m6_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing -pitch $feed_pitch -offset 10.0
+add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $feed_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -72,8 +78,8 @@ add_pdn_connect -grid table -layers {M5 M6}
 # mesh stays out of the keep-out on these layers.
 define_pdn_grid -macro -name pll -cells imaging_pll -voltage_domains CORE -grid_over_boundary -halo $pll_halo
 add_pdn_stripe -grid pll -layer M7 -nets {VDDPLL VSSPLL} -width $m7_width -spacing 1.456 -pitch 4.0 -offset 1.0
-add_pdn_stripe -grid pll -layer M8 -nets {VDDPLL VSSPLL} -width $m8_width -spacing 3.4 -pitch 10.0 -offset 1.5
-add_pdn_stripe -grid pll -layer M9 -nets {VDDPLL VSSPLL} -width $m9_width -spacing 10.4 -pitch 24.0 -offset 1.2
+add_pdn_stripe -grid pll -layer M8 -nets {VDDPLL VSSPLL} -width $pll_strap_width -spacing 3.4 -pitch 10.0 -offset 1.5
+add_pdn_stripe -grid pll -layer M9 -nets {VDDPLL VSSPLL} -width $pll_strap_width -spacing 10.4 -pitch 24.0 -offset 1.2
 add_pdn_connect -grid pll -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid pll -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
@@ -94,10 +100,11 @@ pdngen
 foreach obstruction $held_off { odb::dbObstruction_destroy $obstruction }
 
 # Feed points
-# The core nets get an interleaved array on their M9 straps. The VSS
-# straps lie half a feed pitch east of the VDD straps, and their points half
-# a pitch north of the VDD points, so that the two nets form a checkerboard
-# of 20 um steps. The PLL pair gets one point each at the north end of its
+# The core nets get an interleaved array on every third of their M9 straps.
+# The VSS columns lie half a feed pitch east of the VDD columns, and their
+# points half a pitch north of the VDD points, so that the two nets form a
+# checkerboard of 20 um steps. The array starts 20 um into the core, which
+# puts a VDD column beside the elevation table at the east edge. The PLL pair gets one point each at the north end of its
 # strap. Each point is also a small supply pin of the top, so that the
 # grid checks see where current enters, and the list is written for the
 # sign-off power settings.
@@ -113,9 +120,12 @@ proc strap_boxes {net_name layer_name} {
 }
 
 set feeds {}
-foreach {net_name offset} [list VDD 0.0 VSS [expr {$feed_pitch / 2}]] {
+set straps_per_column [expr {round($feed_pitch / $m9_pitch)}]
+foreach {net_name offset column} [list VDD 0.0 0 VSS [expr {$feed_pitch / 2}] [expr {$straps_per_column / 2}]] {
+  set columns [lsort -real -unique [lmap box [strap_boxes $net_name M9] { expr {([lindex $box 0] + [lindex $box 2]) / 2} }]]
   foreach box [strap_boxes $net_name M9] {
     lassign $box x1 y1 x2 y2
+    if {[lsearch -real $columns [expr {($x1 + $x2) / 2}]] % $straps_per_column != $column} continue
     for {set y [expr {$feed_pitch / 2 + $offset}]} {$y < $y2 - 1.0} {set y [expr {$y + $feed_pitch}]} {
       if {$y > $y1 + 1.0} { lappend feeds $net_name [expr {($x1 + $x2) / 2}] $y }
     }

@@ -62,10 +62,14 @@ set m6_width 0.288
 set m6_pitch 9.6
 set m7_width 0.544
 set m7_pitch 10.24
-set m8_width 1.6
-set m8_pitch 20.0
-set m9_width 1.6
+set m8_width 2.0
+set m8_pitch 12.0
+set m9_width 2.0
+set m9_pitch [expr {40.0 / 3}]
 set feed_pitch 40.0
+set feed_offset 20.0
+# The PLL's own stack keeps the 1.6 um straps that its pitches were drawn for.
+set pll_strap_width 1.6
 
 # Routing
 # M8 and M9 carry only power.
