@@ -211,3 +211,22 @@ this file explain the runs that decided something.
      - 0
      - 0
      - 75,143 um2, 70%
+   * - ``top_signoff`` run 2
+     - ``scan_converter``, the port's buffers in its region
+     - detailed route, ECO, views, GDS
+     - 8.8
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - not recorded
+   * - ``top_signoff`` run 3
+     - ``scan_converter``, 2 um M8 and M9 mesh, scan enable buffers in
+       their regions
+     - detailed route, ECO, views, GDS
+     - 6.4 (sign-off 13.6)
+     - 0
+     - 7.5 (sign-off 7.2)
+     - 0
+     - 0
+     - 75,120 um2, 70%

@@ -3,7 +3,8 @@ checks
 
 These are the project's own checks beside sign-off, run with ``make checks``
 on the layouts that stood in ``build/``. The first table is the run on the
-routed top of ``top_closing`` run 17 and the routed blocks. The sections
+routed top of commit b69c2c9 (the layout of the third whole sign-off run in
+``top_signoff``) and the routed blocks. The sections
 below describe each check, the earlier runs on the top before it was routed,
 and the faulty inputs on which each check was seen to fail.
 
@@ -25,7 +26,7 @@ and the faulty inputs on which each check was seen to fail.
    * - SLVT share (``slvt-check``)
      - ``final.def`` of every level
      - pass
-     - 9.2%, 15.2% and 9.0% against 35%
+     - 9.2%, 15.2% and 6.7% against 35%
    * - scan flush (``scan-flush``)
      - the routed layouts, written out as netlists
      - pass
@@ -34,7 +35,7 @@ and the faulty inputs on which each check was seen to fail.
    * - forwarded clock skew (``clock-skew-check``)
      - the routed top, extracted parasitics
      - pass
-     - 12.3 ps at SS and 9.0 ps at FF against 30 ps
+     - 11.5 ps at SS and 8.1 ps at FF against 30 ps
    * - channel widths (``channel-check``)
      - ``final.def`` of the top
      - pass
@@ -42,7 +43,7 @@ and the faulty inputs on which each check was seen to fail.
    * - flat timing (``flat-timing``)
      - all three netlists and their SPEF, three modes, SS and FF
      - pass
-     - register paths at SS func +12.6 ps setup, +11.3 ps hold; see below
+     - register paths at SS func +6.3 ps setup, +20.6 ps hold; see below
 
 The earlier run, on the routed blocks and the top after its clock tree:
 
@@ -250,7 +251,7 @@ figure, it gave:
 The difference is the delay of the port buffer that follows the flops' leaf
 net. The clock step now drives ``vox_clk`` from a twin of that leaf's buffer,
 fed from the same net, and on the routed top with extracted parasitics the
-check gives 12.3 ps at SS and 9.0 ps at FF.
+check gives 11.5 ps at SS and 8.1 ps at FF.
 
 Channel widths
 --------------
@@ -278,32 +279,37 @@ mean includes the blocks' registers. The top's sign-off judges the ports.
      - register hold (ps)
      - with ports, setup (ps)
    * - SS func
-     - 12.6
-     - 11.3
-     - -19.5 (``vox_data[0]``)
+     - 6.3
+     - 20.6
+     - 6.3
    * - SS bypass
-     - 342.5
-     - 11.3
-     - 253.0
+     - 367.8
+     - 20.6
+     - 311.8
    * - SS shift
-     - 342.5
-     - 11.3
-     - 342.5
+     - 396.6
+     - 20.6
+     - 396.6
    * - FF func
-     - 361.9
+     - 364.1
      - 7.5
-     - 95.2
+     - 125.0
    * - FF bypass
-     - 627.4
+     - 655.8
      - 7.5
-     - 384.9
+     - 394.3
    * - FF shift
-     - 627.4
+     - 655.8
      - 7.5
-     - 627.4
+     - 655.8
+
+On the earlier layout of ``top_closing`` run 17 the port paths read
+-19.5 ps at SS func (``vox_data[0]``), with the voxel port's buffers in the
+channel, and the register paths +12.6 ps.
 
 The worst boundary setup at SS func is ``credit_return`` into the map engine
-at 159.9 ps. Hold inside the blocks reads as it does in their own runs. A
+at 210.7 ps; the window bus keeps 190.1 ps, the fill bus 268.9 ps and the
+partial sums 341.9 ps. Hold inside the blocks reads as it does in their own runs. A
 session takes about 12 s. The check failed on nine faulty inputs (a missing
 or cut SPEF, an unknown cell, a renamed block port, a removed clock net and
 others), and on the routed top with the partition's SPEF scaled to twenty
