@@ -85,3 +85,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_voxels_per_cycle"
 min = 0.9375
+
+# Outline, fixed at RTL freeze: 405 x 270 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 109350
