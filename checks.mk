@@ -7,8 +7,10 @@ CHECK_LEVELS := plane_part map_engine scan_converter
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_pll.v
 
-.PHONY: checks reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing
-checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing
+.PHONY: checks reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
+  utilization-check clock-slew-check
+checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
+  utilization-check clock-slew-check
 
 # Four-state reset check of the top RTL
 # A copy of the RTL list with one file swapped shows the check failing.
@@ -142,3 +144,42 @@ $(FLAT_DIR)/%.log: FORCE
 	  timeout 1800 $(LAYOUT) scripts/flat_timing.tcl > $@ 2>&1; status=$$?; \
 	  grep -E '^flat timing .*(PASS|FAIL)' $@ || tail -5 $@; \
 	  test $$status = 0 && grep -q '^flat timing $(subst _, ,$*) registers setup .* PASS$$' $@
+
+# Utilization of each hardened block's routed layout against its floorplan
+# target
+UTILIZATION_LEVELS := plane_part map_engine
+
+utilization-check:
+	@mkdir -p $(CHECK_DIR)/utilization
+	@failed=0; \
+	for level in $(UTILIZATION_LEVELS); do \
+	  log=$(CHECK_DIR)/utilization/$$level.log; \
+	  LEVEL=$$level DB=$(BUILD)/$$level/6_eco.odb timeout 600 $(LAYOUT) scripts/check_utilization.tcl > $$log 2>&1; status=$$?; \
+	  grep '^utilization ' $$log || tail -5 $$log; \
+	  test $$status = 0 && grep -q "^utilization $$level: .* PASS$$" $$log || failed=1; \
+	done; \
+	test $$failed = 0
+
+# Clock slew at every pin of the clock network of each level's final layout,
+# one session a level, corner and mode, four at a time
+SLEW_DIR := $(CHECK_DIR)/clock_slew
+slew_modes_scan_converter := func bypass shift
+slew_modes_plane_part := func shift
+slew_modes_map_engine := func shift
+slew_logs := $(foreach level,$(CHECK_LEVELS),$(foreach corner,slow typical fast, \
+  $(foreach mode,$(slew_modes_$(level)),$(SLEW_DIR)/$(level).$(corner).$(mode).log)))
+
+clock-slew-check:
+	@mkdir -p $(SLEW_DIR)
+	@$(MAKE) --no-print-directory -k -j 4 $(slew_logs) > $(SLEW_DIR)/make.log 2>&1; status=$$?; \
+	for log in $(slew_logs); do grep '^clock slew ' $$log || { echo "FAIL  clock slew, no verdict in $$log"; tail -3 $$log; }; done; \
+	test $$status = 0 || (echo "FAIL  clock slew, logs and reports in $(SLEW_DIR)"; false)
+
+slew_level = $(word 1,$(subst ., ,$*))
+
+$(SLEW_DIR)/%.log: FORCE
+	@mkdir -p $(@D)
+	@LEVEL=$(slew_level) CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 3,$(subst ., ,$*)) \
+	  DB=$(BUILD)/$(slew_level)/6_eco.odb SPEF=$(BUILD)/$(slew_level)/6_eco.spef \
+	  THREADS=1 REPORT_DIR=$(@D) timeout 900 $(LAYOUT) scripts/clock_slew.tcl > $@ 2>&1 && \
+	  grep -Eq '^clock slew $(subst ., ,$*): .*(PASS|no limit at [a-z]+)$$' $@
