@@ -64,138 +64,335 @@ gds = "build/map_engine/final.gds"
 lib = { slow = "$map_engine_views/map_engine_slow.lib", typical = "$map_engine_views/map_engine_typical.lib", fast = "$map_engine_views/map_engine_fast.lib" }
 
 # Feed points, as the top floorplan writes them (build/scan_converter/power_sources.toml)
-# Core bumps form an interleaved VDD and VSS array of 40 um pitch on the M9
-# straps. The PLL's own pair lands on its stack above the macro.
+# Core bumps of 16 um form a VDD and VSS checkerboard of 40 um per rail, with
+# one point on each M9 strap of the bump's net under it. The PLL's own pair
+# lands on its stack above the macro.
 [power]
 sources.VDD = [
-  ["M9", 381.071, 20.000],
-  ["M9", 381.071, 60.000],
-  ["M9", 381.071, 100.000],
-  ["M9", 381.071, 140.000],
-  ["M9", 381.071, 180.000],
-  ["M9", 381.071, 220.000],
-  ["M9", 341.072, 20.000],
-  ["M9", 341.072, 60.000],
-  ["M9", 341.072, 100.000],
-  ["M9", 341.072, 140.000],
-  ["M9", 341.072, 180.000],
-  ["M9", 341.072, 220.000],
-  ["M9", 301.073, 20.000],
-  ["M9", 301.073, 60.000],
-  ["M9", 301.073, 100.000],
-  ["M9", 301.073, 140.000],
-  ["M9", 301.073, 180.000],
-  ["M9", 301.073, 220.000],
-  ["M9", 261.074, 20.000],
-  ["M9", 261.074, 60.000],
-  ["M9", 261.074, 100.000],
-  ["M9", 261.074, 140.000],
-  ["M9", 261.074, 180.000],
-  ["M9", 261.074, 220.000],
-  ["M9", 221.075, 20.000],
-  ["M9", 221.075, 60.000],
-  ["M9", 221.075, 100.000],
-  ["M9", 221.075, 140.000],
-  ["M9", 221.075, 180.000],
-  ["M9", 221.075, 220.000],
-  ["M9", 181.076, 20.000],
-  ["M9", 181.076, 60.000],
-  ["M9", 181.076, 100.000],
-  ["M9", 181.076, 140.000],
-  ["M9", 181.076, 180.000],
-  ["M9", 181.076, 220.000],
-  ["M9", 141.077, 20.000],
-  ["M9", 141.077, 60.000],
-  ["M9", 141.077, 100.000],
-  ["M9", 141.077, 140.000],
-  ["M9", 141.077, 180.000],
-  ["M9", 141.077, 220.000],
-  ["M9", 101.078, 20.000],
-  ["M9", 101.078, 60.000],
-  ["M9", 101.078, 100.000],
-  ["M9", 101.078, 140.000],
-  ["M9", 101.078, 180.000],
-  ["M9", 101.078, 220.000],
-  ["M9", 61.079, 20.000],
-  ["M9", 61.079, 60.000],
-  ["M9", 61.079, 100.000],
-  ["M9", 61.079, 140.000],
-  ["M9", 61.079, 180.000],
-  ["M9", 61.079, 220.000],
-  ["M9", 21.080, 20.000],
-  ["M9", 21.080, 60.000],
-  ["M9", 21.080, 100.000],
-  ["M9", 21.080, 140.000],
-  ["M9", 21.080, 180.000],
-  ["M9", 21.080, 220.000]
+  ["M9", 26.080, 20.000],
+  ["M9", 20.080, 20.000],
+  ["M9", 14.080, 20.000],
+  ["M9", 26.080, 60.000],
+  ["M9", 20.080, 60.000],
+  ["M9", 14.080, 60.000],
+  ["M9", 26.080, 100.000],
+  ["M9", 20.080, 100.000],
+  ["M9", 14.080, 100.000],
+  ["M9", 26.080, 140.000],
+  ["M9", 20.080, 140.000],
+  ["M9", 14.080, 140.000],
+  ["M9", 26.080, 180.000],
+  ["M9", 20.080, 180.000],
+  ["M9", 14.080, 180.000],
+  ["M9", 26.080, 220.000],
+  ["M9", 20.080, 220.000],
+  ["M9", 14.080, 220.000],
+  ["M9", 26.080, 260.000],
+  ["M9", 20.080, 260.000],
+  ["M9", 14.080, 260.000],
+  ["M9", 68.080, 20.000],
+  ["M9", 62.080, 20.000],
+  ["M9", 56.080, 20.000],
+  ["M9", 68.080, 60.000],
+  ["M9", 62.080, 60.000],
+  ["M9", 56.080, 60.000],
+  ["M9", 68.080, 100.000],
+  ["M9", 62.080, 100.000],
+  ["M9", 56.080, 100.000],
+  ["M9", 68.080, 140.000],
+  ["M9", 62.080, 140.000],
+  ["M9", 56.080, 140.000],
+  ["M9", 68.080, 180.000],
+  ["M9", 62.080, 180.000],
+  ["M9", 56.080, 180.000],
+  ["M9", 68.080, 220.000],
+  ["M9", 62.080, 220.000],
+  ["M9", 56.080, 220.000],
+  ["M9", 68.080, 260.000],
+  ["M9", 62.080, 260.000],
+  ["M9", 56.080, 260.000],
+  ["M9", 104.080, 20.000],
+  ["M9", 98.080, 20.000],
+  ["M9", 104.080, 60.000],
+  ["M9", 98.080, 60.000],
+  ["M9", 104.080, 100.000],
+  ["M9", 98.080, 100.000],
+  ["M9", 104.080, 140.000],
+  ["M9", 98.080, 140.000],
+  ["M9", 104.080, 180.000],
+  ["M9", 98.080, 180.000],
+  ["M9", 104.080, 220.000],
+  ["M9", 98.080, 220.000],
+  ["M9", 104.080, 260.000],
+  ["M9", 98.080, 260.000],
+  ["M9", 146.080, 20.000],
+  ["M9", 140.080, 20.000],
+  ["M9", 134.080, 20.000],
+  ["M9", 146.080, 60.000],
+  ["M9", 140.080, 60.000],
+  ["M9", 134.080, 60.000],
+  ["M9", 146.080, 100.000],
+  ["M9", 140.080, 100.000],
+  ["M9", 134.080, 100.000],
+  ["M9", 146.080, 140.000],
+  ["M9", 140.080, 140.000],
+  ["M9", 134.080, 140.000],
+  ["M9", 146.080, 180.000],
+  ["M9", 140.080, 180.000],
+  ["M9", 134.080, 180.000],
+  ["M9", 146.080, 220.000],
+  ["M9", 140.080, 220.000],
+  ["M9", 134.080, 220.000],
+  ["M9", 146.080, 260.000],
+  ["M9", 140.080, 260.000],
+  ["M9", 134.080, 260.000],
+  ["M9", 182.080, 20.000],
+  ["M9", 176.080, 20.000],
+  ["M9", 182.080, 60.000],
+  ["M9", 176.080, 60.000],
+  ["M9", 182.080, 100.000],
+  ["M9", 176.080, 100.000],
+  ["M9", 182.080, 140.000],
+  ["M9", 176.080, 140.000],
+  ["M9", 182.080, 180.000],
+  ["M9", 176.080, 180.000],
+  ["M9", 182.080, 220.000],
+  ["M9", 176.080, 220.000],
+  ["M9", 182.080, 260.000],
+  ["M9", 176.080, 260.000],
+  ["M9", 224.080, 20.000],
+  ["M9", 218.080, 20.000],
+  ["M9", 224.080, 60.000],
+  ["M9", 218.080, 60.000],
+  ["M9", 224.080, 100.000],
+  ["M9", 218.080, 100.000],
+  ["M9", 224.080, 140.000],
+  ["M9", 218.080, 140.000],
+  ["M9", 224.080, 180.000],
+  ["M9", 218.080, 180.000],
+  ["M9", 224.080, 220.000],
+  ["M9", 218.080, 220.000],
+  ["M9", 266.080, 20.000],
+  ["M9", 260.080, 20.000],
+  ["M9", 254.080, 20.000],
+  ["M9", 266.080, 60.000],
+  ["M9", 260.080, 60.000],
+  ["M9", 254.080, 60.000],
+  ["M9", 266.080, 100.000],
+  ["M9", 260.080, 100.000],
+  ["M9", 254.080, 100.000],
+  ["M9", 266.080, 140.000],
+  ["M9", 260.080, 140.000],
+  ["M9", 254.080, 140.000],
+  ["M9", 266.080, 180.000],
+  ["M9", 260.080, 180.000],
+  ["M9", 254.080, 180.000],
+  ["M9", 266.080, 220.000],
+  ["M9", 260.080, 220.000],
+  ["M9", 254.080, 220.000],
+  ["M9", 266.080, 260.000],
+  ["M9", 260.080, 260.000],
+  ["M9", 254.080, 260.000],
+  ["M9", 308.080, 20.000],
+  ["M9", 302.080, 20.000],
+  ["M9", 296.080, 20.000],
+  ["M9", 308.080, 60.000],
+  ["M9", 302.080, 60.000],
+  ["M9", 296.080, 60.000],
+  ["M9", 308.080, 100.000],
+  ["M9", 302.080, 100.000],
+  ["M9", 296.080, 100.000],
+  ["M9", 308.080, 140.000],
+  ["M9", 302.080, 140.000],
+  ["M9", 296.080, 140.000],
+  ["M9", 308.080, 180.000],
+  ["M9", 302.080, 180.000],
+  ["M9", 296.080, 180.000],
+  ["M9", 308.080, 220.000],
+  ["M9", 302.080, 220.000],
+  ["M9", 296.080, 220.000],
+  ["M9", 308.080, 260.000],
+  ["M9", 302.080, 260.000],
+  ["M9", 296.080, 260.000],
+  ["M9", 344.080, 20.000],
+  ["M9", 338.080, 20.000],
+  ["M9", 344.080, 60.000],
+  ["M9", 338.080, 60.000],
+  ["M9", 344.080, 100.000],
+  ["M9", 338.080, 100.000],
+  ["M9", 344.080, 140.000],
+  ["M9", 338.080, 140.000],
+  ["M9", 344.080, 180.000],
+  ["M9", 338.080, 180.000],
+  ["M9", 344.080, 220.000],
+  ["M9", 338.080, 220.000],
+  ["M9", 344.080, 260.000],
+  ["M9", 338.080, 260.000],
+  ["M9", 386.080, 20.000],
+  ["M9", 380.080, 20.000],
+  ["M9", 374.080, 20.000],
+  ["M9", 386.080, 60.000],
+  ["M9", 380.080, 60.000],
+  ["M9", 374.080, 60.000],
+  ["M9", 386.080, 100.000],
+  ["M9", 380.080, 100.000],
+  ["M9", 374.080, 100.000],
+  ["M9", 386.080, 140.000],
+  ["M9", 380.080, 140.000],
+  ["M9", 374.080, 140.000],
+  ["M9", 386.080, 180.000],
+  ["M9", 380.080, 180.000],
+  ["M9", 374.080, 180.000],
+  ["M9", 386.080, 220.000],
+  ["M9", 380.080, 220.000],
+  ["M9", 374.080, 220.000],
+  ["M9", 386.080, 260.000],
+  ["M9", 380.080, 260.000],
+  ["M9", 374.080, 260.000],
 ]
 sources.VSS = [
-  ["M9", 401.068, 40.000],
-  ["M9", 401.068, 80.000],
-  ["M9", 401.068, 120.000],
-  ["M9", 401.068, 160.000],
-  ["M9", 401.068, 200.000],
-  ["M9", 401.068, 240.000],
-  ["M9", 361.069, 40.000],
-  ["M9", 361.069, 80.000],
-  ["M9", 361.069, 120.000],
-  ["M9", 361.069, 160.000],
-  ["M9", 361.069, 200.000],
-  ["M9", 361.069, 240.000],
-  ["M9", 321.070, 40.000],
-  ["M9", 321.070, 80.000],
-  ["M9", 321.070, 120.000],
-  ["M9", 321.070, 160.000],
-  ["M9", 321.070, 200.000],
-  ["M9", 321.070, 240.000],
-  ["M9", 281.071, 40.000],
-  ["M9", 281.071, 80.000],
-  ["M9", 281.071, 120.000],
-  ["M9", 281.071, 160.000],
-  ["M9", 281.071, 200.000],
-  ["M9", 281.071, 240.000],
-  ["M9", 241.072, 40.000],
-  ["M9", 241.072, 80.000],
-  ["M9", 241.072, 120.000],
-  ["M9", 241.072, 160.000],
-  ["M9", 241.072, 200.000],
-  ["M9", 241.072, 240.000],
-  ["M9", 201.073, 40.000],
-  ["M9", 201.073, 80.000],
-  ["M9", 201.073, 120.000],
-  ["M9", 201.073, 160.000],
-  ["M9", 201.073, 200.000],
-  ["M9", 201.073, 240.000],
-  ["M9", 161.074, 40.000],
-  ["M9", 161.074, 80.000],
-  ["M9", 161.074, 120.000],
-  ["M9", 161.074, 160.000],
-  ["M9", 161.074, 200.000],
-  ["M9", 161.074, 240.000],
-  ["M9", 121.075, 40.000],
-  ["M9", 121.075, 80.000],
-  ["M9", 121.075, 120.000],
-  ["M9", 121.075, 160.000],
-  ["M9", 121.075, 200.000],
-  ["M9", 121.075, 240.000],
-  ["M9", 81.076, 40.000],
-  ["M9", 81.076, 80.000],
-  ["M9", 81.076, 120.000],
-  ["M9", 81.076, 160.000],
-  ["M9", 81.076, 200.000],
-  ["M9", 81.076, 240.000],
-  ["M9", 41.077, 40.000],
-  ["M9", 41.077, 80.000],
-  ["M9", 41.077, 120.000],
-  ["M9", 41.077, 160.000],
-  ["M9", 41.077, 200.000],
-  ["M9", 41.077, 240.000]
+  ["M9", 47.080, 40.000],
+  ["M9", 41.080, 40.000],
+  ["M9", 35.080, 40.000],
+  ["M9", 47.080, 80.000],
+  ["M9", 41.080, 80.000],
+  ["M9", 35.080, 80.000],
+  ["M9", 47.080, 120.000],
+  ["M9", 41.080, 120.000],
+  ["M9", 35.080, 120.000],
+  ["M9", 47.080, 160.000],
+  ["M9", 41.080, 160.000],
+  ["M9", 35.080, 160.000],
+  ["M9", 47.080, 200.000],
+  ["M9", 41.080, 200.000],
+  ["M9", 35.080, 200.000],
+  ["M9", 47.080, 240.000],
+  ["M9", 41.080, 240.000],
+  ["M9", 35.080, 240.000],
+  ["M9", 89.080, 40.000],
+  ["M9", 83.080, 40.000],
+  ["M9", 77.080, 40.000],
+  ["M9", 89.080, 80.000],
+  ["M9", 83.080, 80.000],
+  ["M9", 77.080, 80.000],
+  ["M9", 89.080, 120.000],
+  ["M9", 83.080, 120.000],
+  ["M9", 77.080, 120.000],
+  ["M9", 89.080, 160.000],
+  ["M9", 83.080, 160.000],
+  ["M9", 77.080, 160.000],
+  ["M9", 89.080, 200.000],
+  ["M9", 83.080, 200.000],
+  ["M9", 77.080, 200.000],
+  ["M9", 89.080, 240.000],
+  ["M9", 83.080, 240.000],
+  ["M9", 77.080, 240.000],
+  ["M9", 125.080, 40.000],
+  ["M9", 119.080, 40.000],
+  ["M9", 125.080, 80.000],
+  ["M9", 119.080, 80.000],
+  ["M9", 125.080, 120.000],
+  ["M9", 119.080, 120.000],
+  ["M9", 125.080, 160.000],
+  ["M9", 119.080, 160.000],
+  ["M9", 125.080, 200.000],
+  ["M9", 119.080, 200.000],
+  ["M9", 125.080, 240.000],
+  ["M9", 119.080, 240.000],
+  ["M9", 167.080, 40.000],
+  ["M9", 161.080, 40.000],
+  ["M9", 155.080, 40.000],
+  ["M9", 167.080, 80.000],
+  ["M9", 161.080, 80.000],
+  ["M9", 155.080, 80.000],
+  ["M9", 167.080, 120.000],
+  ["M9", 161.080, 120.000],
+  ["M9", 155.080, 120.000],
+  ["M9", 167.080, 160.000],
+  ["M9", 161.080, 160.000],
+  ["M9", 155.080, 160.000],
+  ["M9", 167.080, 200.000],
+  ["M9", 161.080, 200.000],
+  ["M9", 155.080, 200.000],
+  ["M9", 167.080, 240.000],
+  ["M9", 161.080, 240.000],
+  ["M9", 155.080, 240.000],
+  ["M9", 203.080, 40.000],
+  ["M9", 197.080, 40.000],
+  ["M9", 203.080, 80.000],
+  ["M9", 197.080, 80.000],
+  ["M9", 203.080, 120.000],
+  ["M9", 197.080, 120.000],
+  ["M9", 203.080, 160.000],
+  ["M9", 197.080, 160.000],
+  ["M9", 203.080, 200.000],
+  ["M9", 197.080, 200.000],
+  ["M9", 203.080, 240.000],
+  ["M9", 197.080, 240.000],
+  ["M9", 245.080, 40.000],
+  ["M9", 239.080, 40.000],
+  ["M9", 245.080, 80.000],
+  ["M9", 239.080, 80.000],
+  ["M9", 245.080, 120.000],
+  ["M9", 239.080, 120.000],
+  ["M9", 245.080, 160.000],
+  ["M9", 239.080, 160.000],
+  ["M9", 245.080, 200.000],
+  ["M9", 239.080, 200.000],
+  ["M9", 287.080, 40.000],
+  ["M9", 281.080, 40.000],
+  ["M9", 275.080, 40.000],
+  ["M9", 287.080, 80.000],
+  ["M9", 281.080, 80.000],
+  ["M9", 275.080, 80.000],
+  ["M9", 287.080, 120.000],
+  ["M9", 281.080, 120.000],
+  ["M9", 275.080, 120.000],
+  ["M9", 287.080, 160.000],
+  ["M9", 281.080, 160.000],
+  ["M9", 275.080, 160.000],
+  ["M9", 287.080, 200.000],
+  ["M9", 281.080, 200.000],
+  ["M9", 275.080, 200.000],
+  ["M9", 287.080, 240.000],
+  ["M9", 281.080, 240.000],
+  ["M9", 275.080, 240.000],
+  ["M9", 329.080, 40.000],
+  ["M9", 323.080, 40.000],
+  ["M9", 317.080, 40.000],
+  ["M9", 329.080, 80.000],
+  ["M9", 323.080, 80.000],
+  ["M9", 317.080, 80.000],
+  ["M9", 329.080, 120.000],
+  ["M9", 323.080, 120.000],
+  ["M9", 317.080, 120.000],
+  ["M9", 329.080, 160.000],
+  ["M9", 323.080, 160.000],
+  ["M9", 317.080, 160.000],
+  ["M9", 329.080, 200.000],
+  ["M9", 323.080, 200.000],
+  ["M9", 317.080, 200.000],
+  ["M9", 329.080, 240.000],
+  ["M9", 323.080, 240.000],
+  ["M9", 317.080, 240.000],
+  ["M9", 365.080, 40.000],
+  ["M9", 359.080, 40.000],
+  ["M9", 365.080, 80.000],
+  ["M9", 359.080, 80.000],
+  ["M9", 365.080, 120.000],
+  ["M9", 359.080, 120.000],
+  ["M9", 365.080, 160.000],
+  ["M9", 359.080, 160.000],
+  ["M9", 365.080, 200.000],
+  ["M9", 359.080, 200.000],
+  ["M9", 365.080, 240.000],
+  ["M9", 359.080, 240.000],
 ]
 sources.VDDPLL = [
-  ["M9", 241.632, 259.970]
+  ["M9", 241.632, 259.970],
 ]
 sources.VSSPLL = [
-  ["M9", 229.632, 264.970]
+  ["M9", 229.632, 264.970],
 ]
 
 [[inserted]]

@@ -8,6 +8,32 @@ run_hook clock
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -max_skew $clock_max_skew
 
+# Leaf buffers in their sinks' regions
+# The placer keeps cells of no region out of every region. The leaf buffer
+# of 30 combine registers in the east strip was legalized 63 um west of
+# them, and its net reached 77 ps of slew at TT. A leaf buffer whose sinks
+# all stand in one region joins that region before the buffers are
+# legalized. Buffers higher in the tree stay free.
+set block [ord::get_db_block]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] ne "NULL" || ![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set regions {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkbuf_* [$load getName]]} { set regions none; break }
+    set region [$load getRegion]
+    lappend regions [expr {$region eq "NULL" ? "none" : [$region getName]}]
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] == 1 && $regions ne "none"} { lappend taken $inst [$block findRegion $regions] }
+}
+foreach {inst region} $taken { $region addInst $inst }
+puts "leaf buffers joined to their sinks' region: [expr {[llength $taken] / 2}]"
+
 # Clock gate sizes
 # Sign-off limits the clock slew at register and gate pins to 60 ps at TT.
 # Repair before the tree sizes some clock gates up to the DC variants, whose
@@ -46,8 +72,20 @@ if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} { error "the vox
 set branch [[$leaf_buffer findITerm A] getNet]
 set root_net [$port getNet]
 $port disconnect
-# The port's own net keeps the port's name in the netlist and parasitics.
-$root_net rename clk_core_root
+# The port buffer that placement put on vox_clk would be left driving
+# nothing, a dead load on its leaf net, so it goes with its net. Otherwise
+# the port's own net keeps the port's name in the netlist and parasitics.
+set port_buffer ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
+}
+if {[llength [$root_net getITerms]] == 1 && $port_buffer ne "" && [regexp {^BUF} [[$port_buffer getMaster] getName]]} {
+  puts "removed port buffer [$port_buffer getName]"
+  odb::dbInst_destroy $port_buffer
+  odb::dbNet_destroy $root_net
+} else {
+  $root_net rename clk_core_root
+}
 set forwarded [odb::dbNet_create $block vox_clk]
 $forwarded setSigType CLOCK
 $port connect $forwarded

@@ -18,25 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDPLL VS
 # Core grid
 # Rails and M5/M6 straps match the partitions' own, so the top's areas
 # look like a block to the router. M7 straps run over everything and land
-# on the partitions' M6 strap pins. M8 and M9 form the mesh that the feed
-# points sit on. With the blocks' own power added at their pins, 1.6 um
-# straps at 20 and 40 um dropped 5.7% on VDD and 10.5% on VSS, most of it
-# along M9 and M8. The mesh now uses the layers' widest straps, 2 um, at
-# 12 um on M8 and at a third of the feed pitch on M9, so that every third
-# M9 strap of a net carries a column of feed points.
+# on the partitions' M6 strap pins. M8 and M9 are a dense mesh under the
+# bumps, derived in the specification's power grid section.
 set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
-# The M9 spacing rounds down to the manufacturing grid, or the pair no longer
-# fits its pitch.
-set m9_spacing [expr {floor(($m9_pitch / 2 - $m9_width) * 250) / 250.0}]
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width $m5_width -spacing 0.216 -pitch $m5_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width $m6_width -spacing 0.352 -pitch $m6_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $feed_offset
+add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -61,16 +55,18 @@ add_pdn_connect -grid engine -layers {M5 M6}
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.08
 
 # Elevation table
-# Its M4 supply pins are crossed by M5 straps, which the core's M6 straps tie
-# to M7. With only the core's 0.12 um M5 straps at 5.4 um, the table dropped
-# 3.1% at its pins, most of it along the M5 straps, so the table's grid adds
-# wide M5 straps halfway between the core's. Own M6 straps with their own
-# V6 cuts put those cuts too close to the core's (16 cut spacing faults at
-# the router).
+# Its M4 supply pins are crossed by M5 straps, which M6 straps tie to M7.
+# With only the core's 0.12 um M5 straps at 5.4 um, the table dropped 3.1%
+# at its pins, most of it along the M5 straps, so the table's grid adds
+# wide M5 straps halfway between the core's, and M6 straps halfway between
+# the core's M6. Their V6 cuts to M7 take the kit's cut pitch, since the
+# default arrays broke the cut spacing.
 define_pdn_grid -macro -name table -cells fakeram7_128x64 -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid table -layer M5 -nets {VDD VSS} -width $table_m5_width -spacing 0.216 -pitch $m5_pitch -offset [expr {1.2 + $m5_pitch / 2}]
+add_pdn_stripe -grid table -layer M6 -nets {VDD VSS} -width $m6_width -spacing 0.352 -pitch $m6_pitch -offset [expr {2.0 + $m6_pitch / 2}]
 add_pdn_connect -grid table -layers {M4 M5}
 add_pdn_connect -grid table -layers {M5 M6}
+add_pdn_connect -grid table -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PLL supply
 # VDDPLL and VSSPLL get a stack of their own over the PLL, from its M6
@@ -99,15 +95,15 @@ foreach layer_name {M5 M6} {
 pdngen
 foreach obstruction $held_off { odb::dbObstruction_destroy $obstruction }
 
-# Feed points
-# The core nets get an interleaved array on every third of their M9 straps.
-# The VSS columns lie half a feed pitch east of the VDD columns, and their
-# points half a pitch north of the VDD points, so that the two nets form a
-# checkerboard of 20 um steps. The array starts 20 um into the core, which
-# puts a VDD column beside the elevation table at the east edge. The PLL pair gets one point each at the north end of its
-# strap. Each point is also a small supply pin of the top, so that the
-# grid checks see where current enters, and the list is written for the
-# sign-off power settings.
+# Feed pads
+# The core nets are fed from 16 um bumps, VDD and VSS in a checkerboard of
+# 40 um per rail. A bump contacts every strap of its own net that lies
+# under it, so each such M9 strap gets a feed point at the bump's centre.
+# Bumps that would cross the die edge or the PLL's keep-out are left out.
+# The PLL pair gets one point each at the north end of its strap. Each
+# point is also a small supply pin of the top, so that the grid checks see
+# where current enters, and the list is written for the sign-off power
+# settings.
 proc strap_boxes {net_name layer_name} {
   set boxes {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -119,15 +115,28 @@ proc strap_boxes {net_name layer_name} {
   return $boxes
 }
 
+set pll_box [[[ord::get_db_block] findInst [instances_of imaging_pll]] getBBox]
+set pad_keepout [list [expr {[dbu_to_um [$pll_box xMin]] - $pll_halo}] [expr {[dbu_to_um [$pll_box yMin]] - $pll_halo}] \
+  [expr {[dbu_to_um [$pll_box xMax]] + $pll_halo}] [expr {[dbu_to_um [$pll_box yMax]] + $pll_halo}]]
+set half_pad [expr {$pad_size / 2}]
 set feeds {}
-set straps_per_column [expr {round($feed_pitch / $m9_pitch)}]
-foreach {net_name offset column} [list VDD 0.0 0 VSS [expr {$feed_pitch / 2}] [expr {$straps_per_column / 2}]] {
-  set columns [lsort -real -unique [lmap box [strap_boxes $net_name M9] { expr {([lindex $box 0] + [lindex $box 2]) / 2} }]]
-  foreach box [strap_boxes $net_name M9] {
-    lassign $box x1 y1 x2 y2
-    if {[lsearch -real $columns [expr {($x1 + $x2) / 2}]] % $straps_per_column != $column} continue
-    for {set y [expr {$feed_pitch / 2 + $offset}]} {$y < $y2 - 1.0} {set y [expr {$y + $feed_pitch}]} {
-      if {$y > $y1 + 1.0} { lappend feeds $net_name [expr {($x1 + $x2) / 2}] $y }
+set pads {}
+foreach {net_name dx dy} [list VDD 0.0 0.0 VSS $pad_vss_dx $pad_vss_dy] {
+  set straps [strap_boxes $net_name M9]
+  for {set x [expr {$pad_x0 + $dx}]} {$x + $half_pad <= $die_width} {set x [expr {$x + $feed_pitch}]} {
+    for {set y [expr {$pad_y0 + $dy}]} {$y + $half_pad <= $die_height} {set y [expr {$y + $feed_pitch}]} {
+      lassign [list [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]] px1 py1 px2 py2
+      lassign $pad_keepout kx1 ky1 kx2 ky2
+      if {$px1 < 0 || $py1 < 0 || ($px2 > $kx1 && $px1 < $kx2 && $py2 > $ky1 && $py1 < $ky2)} continue
+      set contacts 0
+      foreach box $straps {
+        lassign $box x1 y1 x2 y2
+        if {$x1 >= $px1 && $x2 <= $px2 && $y1 <= $y - 1.0 && $y2 >= $y + 1.0} {
+          lappend feeds $net_name [expr {($x1 + $x2) / 2}] $y
+          incr contacts
+        }
+      }
+      if {$contacts} { lappend pads $net_name $x $y $contacts }
     }
   }
 }
@@ -163,3 +172,8 @@ foreach net_name {VDD VSS VDDPLL VSSPLL} {
   puts "feed points $net_name: [llength $points($net_name)]"
 }
 close $channel
+set channel [open build/scan_converter/bumps.csv w]
+puts $channel "net,x_um,y_um,size_um,straps"
+foreach {net_name x y contacts} $pads { puts $channel [format "%s,%.3f,%.3f,%.1f,%d" $net_name $x $y $pad_size $contacts] }
+close $channel
+puts "bumps: [expr {[llength $pads] / 4}]"

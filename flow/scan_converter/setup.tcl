@@ -62,12 +62,22 @@ set m6_width 0.288
 set m6_pitch 9.6
 set m7_width 0.544
 set m7_pitch 10.24
+# M8 and M9 carry nothing but power, so both are 2 um straps at the
+# layers' 1 um spacing, a VDD and VSS pair every 6 um.
 set m8_width 2.0
-set m8_pitch 12.0
+set m8_pitch 6.0
+set m8_offset 1.0
 set m9_width 2.0
-set m9_pitch [expr {40.0 / 3}]
+set m9_pitch 6.0
+set m9_offset 1.0
+# Bumps of 16 um at 40 um per rail, the VSS bumps 21 um east and 20 um
+# north of the VDD bumps
 set feed_pitch 40.0
-set feed_offset 20.0
+set pad_size 16.0
+set pad_x0 21.08
+set pad_y0 20.0
+set pad_vss_dx 21.0
+set pad_vss_dy 20.0
 # The PLL's own stack keeps the 1.6 um straps that its pitches were drawn for.
 set pll_strap_width 1.6
 
