@@ -1,0 +1,683 @@
+Volume scan converter integration notes
+=======================================
+
+The scan converter is one hard block of 405 x 270 um on ASAP7, named
+``scan_converter``. It takes detected echo samples on a 64-bit AXI4-Stream at
+the west edge and sends 8-bit voxels with a forwarded clock at the east edge.
+Inside it four ``plane_part`` partitions and one ``map_engine`` are hardened
+blocks of their own, and the imaging PLL from the clock team sits against the
+north edge as a black box. The core runs at 1.125 GHz from that PLL. The chip
+sees one macro with signal pins on its edges and supply feed points on M9.
+These notes give what a chip team needs to place, power, clock, constrain and
+test it. The ports and what is seen at them are defined in the interface
+document, and the function in the specification.
+
+The block is not signed off. Its open items are listed in the README
+(Status), the static drop of the top among them (IR drop below).
+
+Hand-off views
+--------------
+
+``make handoff`` brings every level to its final stage and collects the views
+into ``build/handoff``. ``HANDOFF_AS_BUILT=1`` takes the routed databases as
+``build/`` holds them, without running the flow. Every view is then read back
+by a tool that uses it, and the target fails on a view that is missing or
+cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+     - read back by
+   * - ``gds``
+     - ``scan_converter.gds`` with both blocks merged in, and each block alone
+     - KLayout: one top cell, the outline of its LEF, no cell without a
+       layout but the SRAMs and the PLL, and each block in the top equal to
+       its own GDS
+   * - ``lef``
+     - abstracts of the top and both blocks
+     - the layout tool's timer, against the Liberty pins of each corner
+   * - ``lib``
+     - Liberty of each level at SS, TT and FF, each written in a session of
+       its own from constraints without port drivers
+     - the timer, as above, and as the blocks' views when the top is timed
+   * - ``netlist``
+     - Verilog of each level, with the blocks as instances in the top's
+     - the timer, linked against the LEF and Liberty
+   * - ``spef``
+     - parasitics of each level at SS, TT and FF
+     - the timer, with every driven net annotated
+   * - ``sdc``
+     - the constraints of every mode as the layout resolves them (top:
+       ``func``, ``bypass``, ``shift``; blocks: ``func``, ``shift``)
+     - the timer, every named object present, slack at each corner
+   * - ``power``
+     - the bump list of the top, with each bump's net, centre, size and
+       number of feed points
+     - a script, against the feed points in the top's LEF
+   * - ``pll``
+     - the clock team's LEF, Liberty at SS, TT and FF and simulation model,
+       copied unchanged
+     - the timer (LEF and Liberty), and at the top's link
+   * - ``logs``
+     - the read-back logs
+     -
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. ``manifest.csv`` lists each file with its level,
+view, corner or mode, its source under ``build/``, its SHA-256, the commit
+of the checkout and whether the tree had uncommitted changes. Its last
+column says ``current`` when every input that the flow stamped for that
+level still matches the checkout, and ``stale`` when the views were built
+from an earlier state.
+
+The constraints name a reference register for each port budget with
+``-reference_pin``, an option of OpenSTA, because the budgets count from the
+clock at the block's registers (Port budgets below).
+
+Outline and pins
+----------------
+
+The outline is 405 x 270 um, exactly 3:2, with the origin at the south-west
+corner. No cell stands within 1.08 um of the edge. Every signal pin is a
+0.024 x 0.084 um shape at the edge, on M4 on the west and east edges and on
+M5 on the north and south edges. The positions below are those of the
+top's LEF in the hand-off. The pins are placed by the floorplan script
+inside fixed windows and can move within them, so the LEF in the hand-off
+is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position along the edge (um)
+   * - west
+     - ``s_axis_aclk``, ``s_axis_aresetn``, ``s_axis_tdata[63:0]``,
+       ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - M4
+     - y = 185.3 to 213.0
+   * - east
+     - ``vox_clk``
+     - M4
+     - y = 119.8
+   * - east
+     - ``vox_data[7:0]``, ``vox_valid``, ``vox_ready``, ``vox_row_end``,
+       ``vox_vol_end``, ``vox_row_y[7:0]``, ``vox_row_z[7:0]``
+     - M4
+     - y = 127.7 to 134.0
+   * - north
+     - ``ref_clk``, ``pll_locked``
+     - M5
+     - x = 195.5 to 195.6
+   * - south
+     - ``scan_in[3:0]``
+     - M5
+     - x = 5.1 to 5.4
+   * - south
+     - ``scan_en``
+     - M5
+     - x = 36.0
+   * - south
+     - ``scan_mode``, ``rst_n``, ``status_error``, ``pll_bypass``,
+       ``scan_in[5:4]``, ``scan_out[5:0]``
+     - M5
+     - x = 75.1 to 77.6
+   * - south
+     - ``scan_in[13:6]``, ``scan_out[13:6]``
+     - M5
+     - x = 225.7 to 236.0
+
+Supplies
+--------
+
+The core supply ``VDD``/``VSS`` is 0.7 V (0.63 V at SS). It is fed from
+16 um bumps, 40 um apart on each rail in a checkerboard. The first ``VDD``
+bump is centred at (21.08, 20) um, and each ``VSS`` bump stands 21 um east and
+20 um north of a ``VDD`` bump. Bumps that would cross the die edge or the
+PLL's keep-out are left out, which leaves 69 on ``VDD`` and 53 on ``VSS``.
+Their centres are listed in ``power/scan_converter_bumps.csv`` of the
+hand-off. The top layers under them are a mesh of 2 um straps with a ``VDD``
+and ``VSS`` pair every 6 um on both M8 and M9. Every M9 strap of a bump's net
+that lies wholly under the bump carries a feed point at the bump's centre
+(two or three a bump, 180 on ``VDD`` and 136 on ``VSS``), and the top's LEF
+lists these as ``VDD`` and ``VSS`` pins. The chip's bump must contact every
+feed point under it, since the drop figures take each one as an ideal
+source. The hand-off check confirms that each listed bump covers exactly its
+feed points in the LEF.
+
+The PLL has its own 0.7 V pair, ``VDDPLL`` and ``VSSPLL``, for 3 mA. Each has
+one feed point on the PLL's own M7 to M9 stack over the macro: ``VDDPLL`` at
+(241.632, 259.970) um and ``VSSPLL`` at (229.632, 264.970) um. The pair must
+come from dedicated bumps and must never be joined to ``VDD`` or ``VSS``.
+
+IR drop
+-------
+
+The requirements allow 2% of static drop on each rail in all, shared as
+1.4% for the top and 0.6% for each hardened block, because the drops of
+the levels add. Sign-off adds each block's own power from the block's run at
+its instance in the top, so the top's figure at a partition already carries
+the partition's current through the top's grid.
+
+.. list-table:: Static drop, to be updated after the next runs
+   :header-rows: 1
+
+   * - level
+     - rail
+     - drop
+     - limit
+     - run
+   * - ``scan_converter``
+     - ``VDD``
+     - 3.30% (23.1 mV), at ``u_plane0``
+     - 1.4%
+     - third whole sign-off run of the top (run record top_signoff)
+   * - ``scan_converter``
+     - ``VSS``
+     - 4.46% (31.2 mV), at ``u_plane1``
+     - 1.4%
+     - the same run
+   * - ``scan_converter``
+     - ``VDDPLL``
+     - 0.74% (5.2 mV)
+     - 1.4%
+     - the same run
+   * - ``scan_converter``
+     - ``VSSPLL``
+     - 0.49% (3.5 mV)
+     - 1.4%
+     - the same run
+   * - ``plane_part``
+     - ``VDD``, ``VSS``
+     - 0.45%, 0.44%
+     - 0.6%
+     - second whole sign-off run of the partition (run record
+       plane_part_signoff)
+   * - ``map_engine``
+     - ``VDD``, ``VSS``
+     - 0.24%, 0.30%
+     - 0.6%
+     - second whole sign-off run of the map engine (run record
+       map_engine_signoff)
+   * - sum, top and partition
+     - ``VDD``, ``VSS``
+     - 3.75%, 4.90%
+     - 2%
+     - the figures above
+   * - sum, PLL pair
+     - ``VDDPLL``, ``VSSPLL``
+     - 0.74%, 0.49% and the PLL's own
+     - 2%
+     - the figures above
+
+The top's worst points lie at the partitions, so its drop adds to the
+partition's. Both core rails of the top are over their share and are open
+(run record top_signoff). That run judged the earlier grid, with 1.6 um
+feed points on 2 um straps at 12 um (M8) and 13.3 um (M9). The fourth run,
+on the dense mesh and bumps described above (commit b301e1f), read 1.54% on
+VDD and 1.84% on VSS at the elevation table, but without the partitions'
+power, since the blocks' own runs had not yet judged their rebuilt GDS. The
+drop at the partitions under the dense mesh is therefore not known yet. The grid solver's split of the old figures is in the
+run record Top power grid and block outlines. The drop inside the PLL is the
+clock team's and is not included.
+
+Clocks
+------
+
+The clock root sits at the PLL against the north edge, above the vertical
+channel between the partitions. The PLL (``u_pll``, 28 x 20 um at x =
+216.432 um, y = 248.670 um) faces its pins south to the glitch-free clock
+switch (``u_clock_switch``) and the static mux after it (``u_clock_mux``),
+which stand in a placement region just south of the PLL's keep-out. The mux
+output is the root of the core tree, built with SLVT buffers on M4 to M7 to
+the top's registers and to the clock pins of the five blocks, each of which
+has its own tree inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - enters at
+     - reaches
+   * - core, ``clk_core`` (0.889 ns)
+     - the PLL output, through the switch and the mux
+     - every block and the top's core registers; it leaves the block only as
+       ``vox_clk``
+   * - reference, ``clk_ref`` (8 ns, 10 ns in shift)
+     - ``ref_clk`` on the north edge, about 21 um west of the PLL
+     - the PLL's reference input, the PLL control and the switch, and through
+       the mux the whole core tree in bypass and shift
+   * - fabric, ``clk_fabric`` (1.0 ns, 10 ns in shift)
+     - ``s_axis_aclk`` on the west edge
+     - the write side of the input FIFO, beside the west pins
+   * - forwarded, ``clk_vox``
+     - a twin of the buffer that drives the voxel port flops' leaf, fed from
+       the same branch and placed beside it
+     - ``vox_clk`` on the east edge
+
+The PLL's Liberty has no arc through ``clk_out``, so the constraints create
+``clk_pll`` on that pin, and the core clock and its latency count from
+there. In bypass and shift they count from ``ref_clk``. In the flat run on
+the routed top of commit b69c2c9 (run record checks, Flat timing) the core
+clock reached the top's registers 302.5 to 417.6 ps
+after the PLL output at SS and 196.7 to 270.4 ps at FF. On the same layout
+``vox_clk`` arrived 374.0 ps (late) after it at SS and 233.4 ps at FF. ``vox_clk`` leaves within 11.5 ps
+of the voxel port flops' clock at SS and 8.1 ps at FF, against the 30 ps
+that the requirements allow (run record checks, Forwarded clock skew).
+
+Port budgets
+------------
+
+The block's constraints give the outside of every synchronous port a share
+of the clock period, and the block closes its own part against it. A budget
+counts from the mean clock arrival at the block's registers of that clock,
+not from the clock pin, so the insertion delay of the block's tree belongs
+to neither side. For the voxel port this is, to within the 30 ps above, the
+edge of ``vox_clk``: the renderer gets 578 ps of every core period after the
+clock reaches it to capture data and to return ``vox_ready``. Every minimum
+delay is 0, so the outside must hold each signal for the hold margin of its
+own flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - func (ps)
+     - bypass (ps)
+     - shift (ps)
+   * - ``vox_data``, ``vox_valid``, ``vox_row_end``, ``vox_vol_end``,
+       ``vox_row_y``, ``vox_row_z``
+     - out
+     - core (reference in bypass and shift)
+     - 578 (65%)
+     - 5,200 (65%)
+     - 4,000 (40%)
+   * - ``vox_ready``
+     - in
+     - core, as above
+     - 578 (65%)
+     - 5,200 (65%)
+     - 4,000 (40%)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - in, out
+     - fabric
+     - 450
+     - 450
+     - 4,000 (40%)
+   * - ``status_error``
+     - out
+     - core, as above
+     - 445 (50%)
+     - 4,000 (50%)
+     - 4,000 (40%)
+   * - ``pll_locked``
+     - out
+     - reference
+     - 4,000 (50%)
+     - 4,000 (50%)
+     - 4,000 (40%)
+   * - ``scan_in``, ``scan_out``, chains 0, 1 and 4 to 13
+     - in, out
+     - core, as above
+     - 445 (50%)
+     - 4,000 (50%)
+     - 4,000 (40%)
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - in, out
+     - reference
+     - 4,000 (50%)
+     - 4,000 (50%)
+     - 4,000 (40%)
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - in, out
+     - fabric
+     - 500 (50%)
+     - 500 (50%)
+     - 4,000 (40%)
+   * - ``rst_n``, ``s_axis_aresetn``
+     - in
+     - none
+     - 889 to the first flop, no hold
+     - 889
+     - 4,000
+   * - ``pll_bypass``, ``scan_mode``, ``scan_en``
+     - in
+     - static
+     - held by case analysis
+     - held
+     - ``pll_bypass`` at most 889 to its synchronizer
+
+Sign-off timed every input as driven by ``BUFx4_ASAP7_75t_R`` and every
+output with a 4 fF load, with 25 ps of setup and 8 ps of hold uncertainty
+(the PLL's jitter included) and 5% of on-chip variation. A stronger load or a
+weaker driver at the chip must be timed again with the hand-off views.
+
+Straps, modes and start-up
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``pll_bypass``
+     - ``scan_mode``
+     - ``scan_en``
+     - core clock
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - PLL, 1.125 GHz after lock
+   * - ``bypass``
+     - 1
+     - 0
+     - 0
+     - ``ref_clk``, PLL powered down
+   * - ``shift``
+     - free
+     - 1
+     - 1
+     - ``ref_clk`` at 100 MHz
+
+``pll_bypass`` and ``scan_mode`` are static straps and may change only while
+``rst_n`` is asserted. The order at power-up is:
+
+1. Assert ``rst_n`` and ``s_axis_aresetn`` and hold ``scan_en`` low.
+2. Set ``pll_bypass`` and ``scan_mode`` for the mode.
+3. Start ``ref_clk`` and ``s_axis_aclk``.
+4. Keep both resets asserted for at least 64 ns with both clocks running,
+   then release them.
+5. In ``func`` the core starts on ``ref_clk``. The PLL control programs the
+   dividers (9, 1, 1 after reset), waits until lock has been high for 16
+   reference cycles after its synchronizer and moves the core to the PLL.
+   ``pll_locked`` then rises.
+6. Send the three kernels, then the geometry and the planes (specification,
+   Stream packets). The stream may start before ``pll_locked`` rises. The
+   core then runs on ``ref_clk`` and is only slower.
+
+Resets
+------
+
+Both resets are active low, asynchronous to every clock, and may be asserted
+at any time. Each must stay asserted for at least 64 ns, which is eight
+reference cycles, with ``ref_clk`` and ``s_axis_aclk`` running. A domain
+enters reset at most three edges of its own clock after the input falls and
+leaves it three edges after the input rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 64 ns
+     - the core and reference domains, the clock switch (back to the
+       reference clock), both FIFO pointers, ``status_error``
+   * - ``s_axis_aresetn``
+     - 64 ns
+     - the fabric side and both FIFO pointers
+
+After ``rst_n`` alone the kernels must be sent again before the next volume.
+What each reset does alone is given in the specification (Resets).
+
+Scan chains
+-----------
+
+There are 14 chains of ``SDFH`` flops, each on one clock. In shift both
+``ref_clk`` and ``s_axis_aclk`` run at 100 MHz with ``scan_mode`` and
+``scan_en`` high. Capture takes ``scan_en`` low with ``scan_mode`` still high.
+With ``scan_mode`` high the reset synchronizers are bypassed, so both resets
+act directly on the logic and must be held released while patterns run. The
+flops have only an inverted output, so a chain's output is the complement of
+its input where the polarity below says inverted. The lengths come from the
+scan flush of the routed top of commit b69c2c9 (run record checks, Scan
+flush). The longest chain takes 3,936 shift cycles, 39.4 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - level
+     - shift clock
+     - flops
+     - output polarity
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - top, core side
+     - ``ref_clk``
+     - 1,637
+     - inverted
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - top, core side
+     - ``ref_clk``
+     - 1,637
+     - inverted
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - top, reference side
+     - ``ref_clk``
+     - 39
+     - inverted
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - top, fabric side
+     - ``s_axis_aclk``
+     - 1,155
+     - inverted
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``u_map``
+     - ``ref_clk``
+     - 3,936
+     - not inverted
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``u_map``
+     - ``ref_clk``
+     - 3,935
+     - inverted
+   * - ``scan_in[6]`` to ``scan_in[13]``, the same outputs
+     - ``u_plane0`` to ``u_plane3``, two each
+     - ``ref_clk``
+     - 1,145 each
+     - inverted
+
+That is 21,499 scan flops. The reset synchronizers and the clock switch's
+enable flops are on no chain.
+
+Layers and keep-outs
+--------------------
+
+The top routes signals on M2 to M7 and its clock tree on M4 to M7. M8 and M9
+carry only the power mesh. The partitions use M1 to M6 and the map engine M1
+to M5, under the top's M7 straps. The abstract obstructs M1 to M9 over the
+whole outline, so no chip wire may cross the block, and the chip connects
+only at the edge pins and the M9 feed points. V9 and the pad layer above
+the feed points are the chip's.
+
+Inside the block the PLL has a 5 um placement keep-out on every side, and
+the blockage above it reaches the core's north edge. The PLL's abstract
+obstructs M1 to M4 over the macro, so signals cross it on M5 and above, and
+the core's M5 and M6 straps stay out of its keep-out. The partitions, the
+map engine and the elevation table carry a 1.08 um halo. None of these
+extends beyond the outline.
+
+Block budgets against flat timing
+---------------------------------
+
+Each hardened block keeps 20% of the core period inside for every port,
+counted from the mean clock arrival at its own registers, and gives the
+top the other 80% (711.2 ps). In shift every block port keeps 60% of the
+10 ns inside and gives 4,000 ps outside. The slack below is that of the
+worst path through each group of block ports in the flat run, where the top's
+and the blocks' netlists are timed together with the parasitics of both
+levels (run record checks, Flat timing). The flat run used the routed top of
+commit b69c2c9 and the blocks routed at that time. Functional groups come
+from the ``func`` mode and the scan ports from ``shift``. Where the four
+partitions differ, the worst is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block ports
+     - dir
+     - budget outside, func (ps)
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``plane_part`` ``win_*``
+     - in
+     - 711.2
+     - 171.4
+     - 119.7
+     - 523.1
+     - 57.6
+   * - ``plane_part`` ``fill_*``
+     - in
+     - 711.2
+     - 268.9
+     - 136.6
+     - 578.0
+     - 59.9
+   * - ``plane_part`` ``psum_*``
+     - out
+     - 711.2
+     - 213.3
+     - 51.4
+     - 520.6
+     - 24.3
+   * - ``plane_part`` ``rst_n``
+     - in
+     - 711.2
+     - 237.5
+     - 217.0
+     - 503.7
+     - 128.4
+   * - ``plane_part`` ``scan_in`` (shift)
+     - in
+     - 4,000
+     - 5,662.5
+     - 89.3
+     - 5,799.6
+     - 32.9
+   * - ``plane_part`` ``scan_out`` (shift)
+     - out
+     - 4,000
+     - 5,712.8
+     - 99.9
+     - 5,816.4
+     - 56.3
+   * - ``map_engine`` ``win_*``
+     - out
+     - 711.2
+     - 40.9
+     - 119.7
+     - 433.1
+     - 57.6
+   * - ``map_engine`` ``fill_req``
+     - in
+     - 711.2
+     - 438.2
+     - 267.3
+     - 656.7
+     - 119.7
+   * - ``map_engine`` ``fill_grant``
+     - out
+     - 711.2
+     - 370.9
+     - 208.4
+     - 602.8
+     - 104.2
+   * - ``map_engine`` ``cfg_*``
+     - in
+     - 711.2
+     - 444.7
+     - 146.8
+     - 646.9
+     - 61.8
+   * - ``map_engine`` ``cfg_ready``
+     - out
+     - 711.2
+     - 584.2
+     - 149.0
+     - 715.1
+     - 68.9
+   * - ``map_engine`` ``ring_*``
+     - in
+     - 711.2
+     - 454.0
+     - 161.3
+     - 665.0
+     - 66.0
+   * - ``map_engine`` ``ring_free``
+     - out
+     - 711.2
+     - 567.6
+     - 111.6
+     - 713.1
+     - 53.6
+   * - ``map_engine`` ``credit_return``
+     - in
+     - 711.2
+     - 210.7
+     - 457.2
+     - 539.1
+     - 230.7
+   * - ``map_engine`` ``rst_n``
+     - in
+     - 711.2
+     - 415.3
+     - 294.5
+     - 606.5
+     - 162.2
+   * - ``map_engine`` ``scan_in`` (shift)
+     - in
+     - 4,000
+     - 5,663.5
+     - 44.7
+     - 5,815.9
+     - 21.0
+   * - ``map_engine`` ``scan_out`` (shift)
+     - out
+     - 4,000
+     - 5,753.3
+     - 143.7
+     - 5,852.2
+     - 74.0
+
+Every boundary path meets setup and hold at both corners. The tightest is
+the map engine's window bus into the top's combine (the elevation phase) at
+40.9 ps. The same bus into the partitions keeps 171.4 ps.
+The flat run's register-to-register figures were +6.3 ps of setup and
++20.6 ps of hold at SS in ``func``, and every mode passed at SS and FF. The
+TT corner was not run flat.
+
+Estimates to replace
+--------------------
+
+Some figures rest on views that the chip team should replace with its own:
+
+* The SRAMs (``fakeram_256x64`` and ``fakeram7_128x64``) have only a typical
+  timing view, which stands in at every corner under a 10% derate. Every
+  slack through them is an estimate.
+* Their power is the requirements' assumption of 3 mW for each 256 x 64 and
+  1.5 mW for each 128 x 64 macro, 41 macros in all.
+* The PLL draws the 2.1 mW (3 mA at 0.7 V) that the clock team states. Its
+  LEF and Liberty are the clock team's description, and its Liberty has no
+  timing arc through ``clk_out``.
+* The power of each partition (66.4 mW) and of the map engine (7.6 mW) comes
+  from each block's own sign-off run on a simulation without cell delays,
+  so glitch power is left out. The top's run gave 288.3 mW for the whole
+  block.
+
+The drop figures above rest on these powers, so they are estimates too.
+
+Not run
+-------
+
+The flat run, the scan lengths and the drop figures come from the layouts
+named with them and were not repeated on later rebuilds. The hand-off
+read-back times each level alone on its own views and does not repeat the
+flat run.
