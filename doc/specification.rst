@@ -57,14 +57,42 @@ Levels and sizes
      -
      - obstructs M1-M4
 
-The cell counts are the planned estimates. The first synthesis of each level
-(run record First synthesis) gave 11,042 cells for a four-lane partition
-(8,920 with two lanes in a trial), 23,027 for the map engine, whose 256-entry
-row table alone holds 2,300 flops, and 13,261 for the top without the
-blocks. Four
-lanes come nearest the partition's plan, so ``RANGE_LANES`` is 4. The
-partition is smaller than planned and the map engine larger. Neither was
-padded or cut.
+The cell counts in the table are the requirements' estimates. The design
+as built is smaller, and its planned size is now the one below, counted on
+the netlists and layouts of the current flow (standard cells, without tap
+and filler cells; the SRAMs, the PLL and the blocks apart).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed
+     - routed
+   * - ``plane_part``, each of four
+     - 11,032
+     - 11,851
+     - 12,463
+   * - ``map_engine``
+     - 23,027
+     - 24,492
+     - 25,862
+   * - top
+     - 13,271
+     - 15,530
+     - 18,584
+   * - all
+     - 80,426
+     - 87,426
+     - 94,298
+
+``RANGE_LANES`` is 4, the top of its range, since that is the planned size
+and the one that gives a voxel per cycle. The partition is about half its
+estimate because its state lives in its ten SRAMs: the logic is the window
+select and the five four-tap filters of the equations in Filters (four range
+lanes and one azimuth filter), 11,032 cells. Two lanes gave 8,920 in a trial.
+The map engine is larger than planned, since its 256-entry row table alone
+holds 2,300 flops. Nothing was added or removed to move the counts.
 
 There are 41 SRAM macros: 40 in the partitions and the elevation kernel table
 at the top. The size parameter is ``RANGE_LANES`` (package ``scv_pkg``), 2 or 4
@@ -110,6 +138,18 @@ utilization targets, so their outlines follow from the RTL:
      - 60%
      - logic only, in the west strip's height
 
+Utilization is the standard-cell area, tap cells included and filler and
+decap fill left out, plus the macro area, over the core area of the routed
+block. The target holds when the figure rounds to the target's whole
+percent, and a project check measures it on each block's final layout.
+Scan, the clock tree and repair add area after the floorplan: 1.6% in the
+partition and 7 to 8% in the map engine, whose hold repair adds most. The
+outlines above were sized at the floorplan, so the routed blocks stand at
+about 55% and 64%. Outlines sized for the routed area (140.994 x 113.13 um
+and 68.958 x 128.52 um) measured 54.34% and 59.71%, but the top missed
+setup with them (run record Top power grid and block outlines), so they
+are not in use.
+
 The four partitions stand in a 2 x 2 block against the south edge, the north
 row mirrored about x so that every partition's pins face the horizontal middle
 channel. The vertical channel is 12 um. The horizontal channel is what the
@@ -132,6 +172,111 @@ full pass, in which every level was routed to GDS and judged by a whole
 sign-off run.
 A later change to the RTL needs a reason from a report, a review or a
 failing test, and the change names it.
+
+Power grid
+----------
+
+The core supply is 0.7 V on ``VDD`` and ``VSS``. The PLL has its own pair,
+``VDDPLL`` and ``VSSPLL``, at 0.7 V and 3 mA from dedicated feed points.
+
+Currents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power on the workload
+     - current at 0.7 V
+   * - ``plane_part``, each of four
+     - 66.4 mW
+     - 95 mA
+   * - ``map_engine``
+     - 7.65 mW
+     - 11 mA
+   * - top cells and the elevation table
+     - 11.5 mW
+     - 16 mA
+   * - all
+     - 288 mW
+     - 412 mA a rail
+
+The figures are the sign-off power runs of each level (run records
+plane_part_signoff, map_engine_signoff and top_signoff). They rest on the
+assumed 3 mW for a 256x64 and 1.5 mW for a 128x64 SRAM, so they are
+estimates.
+
+Budget
+~~~~~~
+
+Static drop is at most 2% a rail, and the drops of the levels add. The top
+takes 1.4% (9.8 mV) and each block 0.6% (4.2 mV). The partition measures
+0.45% and the map engine 0.30% on their own grids, so a rail's drop at a
+partition's cells is the top's drop at the partition's pins plus 0.45%.
+
+Grids
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``plane_part``
+     - ``map_engine``
+     - top
+   * - M1, M2
+     - 18 nm rails on every row
+     - rails
+     - rails
+   * - M5
+     - 0.12 um at 2.688 um a pair
+     - 0.12 um straps, the block's pins
+     - 0.12 um at 5.376 um a pair, 0.504 um added over the elevation table
+   * - M6
+     - 0.288 um at 9.6 um a pair, the block's pins
+     -
+     - 0.288 um at 9.6 um a pair, and over the map engine
+   * - M7
+     -
+     -
+     - 0.544 um at 10.24 um a pair, landing on the partitions' M6 pins
+   * - M8
+     -
+     -
+     - 2 um at 6 um a pair (a third of the layer a net)
+   * - M9
+     -
+     -
+     - 2 um at 6 um a pair (a third of the layer a net)
+
+M8 and M9 carry no signals, so they take the layers' widest straps at
+their 1 um spacing. Cut pitches are set by hand above M6 (0.08 um on V6
+and V7, 0.114 um on V8), since the default via arrays break the cut
+spacing.
+
+Bumps
+~~~~~
+
+The core is fed from 16 um bumps, 40 um apart a rail in a checkerboard.
+The first VDD bump stands at (21.08, 20) um, and each VSS bump 21 um east
+and 20 um north of a VDD bump. A bump contacts every M9 strap of its net
+that lies wholly under it, at the bump's centre. That is three straps or
+two, since the 40 um bump pitch is not a multiple of the 6 um strap pitch.
+These contacts are the feed points that sign-off takes (180 on VDD and 136
+on VSS). Bumps that would cross the die edge or the PLL's
+keep-out are left out, which leaves 69 VDD and 53 VSS bumps. The PLL's pair
+has one feed point each at the north end of its own M9 strap.
+
+With a third of M8 and M9 on each net, the mesh is about 1.2 ohm a square
+a net (0.401 ohm a square for each layer). A bump over a partition carries
+about 9.6 mA (95 mA over 15,700 um2, 1,600 um2 a bump), and its spreading
+drop in the mesh, from the 8 um bump to the 22.6 um radius of its share, is
+about 9.6 mA x 1.2 / 2 pi x (ln(22.6 / 8) - 0.5), or 1 mV. Most of the
+top's drop is therefore below M8. Sign-off joins a partition's current at
+both ends and the middle of each M6 pin strap, and with the top's M7
+straps up to 5 um from those points, about 1.1 to 1.3 points of drop lie
+along the 0.288 um pin straps (run record Top power grid and block
+outlines).
 
 Stream packets
 --------------
@@ -572,6 +717,33 @@ clock. A static mux after the switch selects ``clk_ref`` whenever
 asynchronously on ``rst_n``, and its reference side also returns to the
 reference clock in the reference domain's own reset, so the core gets a clock
 even when the PLL output has stopped with its side of the switch set.
+
+Clock tree
+~~~~~~~~~~
+
+The core tree starts at the PLL's output, in the north strip above the
+vertical channel. The switch gates each side with its own clock gate and
+merges them in an OR gate, and the static mux after it selects ``clk_ref``
+in bypass and shift. One SLVT BUFx12f root buffer follows the mux, and the
+tree builder balances the register, clock gate, SRAM and block clock pins
+below it with SLVT buffers from BUFx4 to BUFx12f, to a skew target of
+30 ps. Each block is a sink at its ``clk`` pin, whose view already holds
+the block's own tree, so the top clocks the blocks earlier than its own
+registers by about their insertion delay (``u_map/clk`` at 193 ps against
+up to 413 ps at the top's registers at SS, placement estimates of the
+routed run's tree stage). The reference clock reaches the mux from
+``ref_clk`` on the north edge, and the fabric clock has its own tree from
+``s_axis_aclk`` in the west strip.
+
+The forwarded clock leaves from a twin of the leaf buffer that clocks the
+voxel port flops, fed from the same net and placed beside it, so that
+``vox_clk`` follows their arrival at every corner (within 30 ps). A leaf
+buffer whose sinks all stand in one placement region joins that region, so
+that it is legalized beside its sinks.
+
+The target slew is 50 ps at TT at every pin of the tree, 10 ps inside
+sign-off's 60 ps at the register pins. A project check measures it on each
+level's final layout at SS, TT and FF and in every mode.
 
 Resets
 ------

@@ -323,3 +323,40 @@ also fail on the RTL, and was not tried on a fault of its own. The scan flush
 does not see a link from a fabric-side flop into a reference-side one, nor a
 chain that mixes the core and reference clocks, since the core runs on the
 reference clock in shift. The flat timing does not judge the port paths.
+
+Utilization, clock slew and hand-off read-back
+----------------------------------------------
+
+Three checks joined ``make checks`` and ``make handoff``. Each was seen to
+fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - utilization
+     - the map engine's layout read as the partition's (59.71% against 54%),
+       and a missing database
+     - FAIL
+   * - clock slew
+     - the top's third-run layout (88.3 ps at TT), a missing SPEF, the
+       map engine's SPEF on the partition, an unknown corner, a mode that
+       the block lacks
+     - FAIL
+   * - hand-off read-back
+     - copies of the hand-off folder with one file cut in half: GDS, LEF,
+       Liberty, SPEF, netlist, SDC, bump list, and one bump moved 3 um
+     - FAIL on each
+
+On the layouts of commit b301e1f (top run 4 and the blocks on their frozen
+outlines) the utilization check reads 55.14% for the partition and 64.20%
+for the map engine, both failing their 54% and 60%. The clock slew check
+reads 94.6 ps at TT at the inputs of the leaf buffers below the combine's
+clock gate ``stage_gate[12]``, 59 of 5,354 top clock pins over 50 ps; the
+register pins read 50.5 ps at most. The clock slew check was run on the top
+at TT in func only for that layout; the full 21 sessions ran on the third
+run's layouts. Flat timing on run 4's layout passes in every mode at SS and
+FF: register paths +7.2 ps setup and +20.6 ps hold at SS func, +7.5 ps hold
+at FF. Port paths, which are reported only, read -3.0 ps at SS func.

@@ -74,3 +74,12 @@ The clock slew, which run 2 passed with the DC clock gates swapped
 back to ICGx4, failed again in run 3 at 77.2 ps on 30 pins at the combine's
 registers. The tree builder's clusters change with every change of the
 placement, and this one was not run again. It stays open.
+
+Run 4 (commit b301e1f) put the leaf clock buffers into their sinks'
+placement regions: the combine leaf that stood 63 um from its 30 registers
+now sits beside them, and the clock slew at register pins is 50.0 ps at TT,
+none over 60 ps. The same run changed the power grid, which the record
+Top power grid and block outlines describes with its verdict: SIGNOFF FAIL
+on drc (6 V6 markers at the table), levels (the blocks' rebuilt GDS had no
+run of their own yet) and the stale clocks pending row, with ir open at
+1.54% and 1.84% without the partitions' power.
