@@ -230,3 +230,31 @@ this file explain the runs that decided something.
      - 0
      - 0
      - 75,120 um2, 70%
+   * - ``top_power_grid``, resized blocks
+     - ``plane_part`` 140.994 um and ``map_engine`` 68.958 um wide
+     - detailed route, ECO, views, GDS (both blocks)
+     - 11.8 and 1.8
+     - 0
+     - 11.6 and 6.0 (sign-off for ``plane_part`` +13.6 and +6.0)
+     - 0
+     - 0
+     - 54.34% and 59.71%
+   * - ``top_power_grid``, top on resized blocks
+     - ``scan_converter``, four layouts
+     - detailed route, ECO
+     - -45.0 to -67.7 (``vox_ready`` to the voxel port flops)
+     - not recorded
+     - 4.8 to 8.4
+     - 0
+     - 0
+     - not recorded
+   * - ``top_signoff`` run 4
+     - ``scan_converter``, 2 um M8 and M9 at 6 um, 16 um bumps, leaf clock
+       buffers in their regions
+     - detailed route, ECO, views, GDS
+     - 6.2 (sign-off 13.6)
+     - 0
+     - 8.4 (sign-off 8.7)
+     - 0
+     - 0 at the router, 6 V6 markers at sign-off
+     - 75,140 um2, 70%
