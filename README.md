@@ -23,9 +23,10 @@ spacing markers at the elevation table's own M6 straps) and levels (the
 blocks' rebuilt GDS had no run of their own yet) fail, and static IR drop is
 open at 1.54% on VDD and 1.84% on VSS against 1.4%, measured without the
 partitions' power for the same reason. Clock slew and timing in every mode
-and corner pass, LVS too. Both hardened blocks gave SIGNOFF PASS on their
-frozen outlines in their last whole runs; their runs on the GDS that the
-top now uses are recorded in `runs/block_signoff_rerun.rst`. The open
+and corner pass, LVS too. Both hardened blocks give SIGNOFF PASS on their
+frozen outlines, run again after the top's run on the GDS that it uses
+(commit c4e2463, `runs/block_signoff_rerun.rst`), so the top's levels check
+and its drop with the partitions' power wait for one more top run. The open
 items, each with its figure, are in `signoff/pending`, and the runs that
 decided them are recorded in `runs/`.
 
@@ -48,8 +49,8 @@ about half its estimate because its state lives in its ten SRAMs
 | throughput, sustained workload | at least 0.9375 voxels per cycle | 0.9645 | bench run `test=workload`, top run 4 (b301e1f) |
 | throughput, `vox_ready` high, no refill | exactly 1 | 1.000 | bench run `test=steady`, top run 4 |
 | issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, all twelve runs |
-| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps, IR 0.45% (frozen outline) | whole run, `runs/excerpts/plane_part_signoff.txt`, commit a49f392 |
-| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.5 ps, hold +3.9 ps, IR 0.30% | whole run, `runs/excerpts/map_engine_signoff.txt`, commit a49f392 |
+| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps, IR 0.45% (frozen outline) | whole run, `runs/excerpts/plane_part_signoff.txt`, commit c4e2463 |
+| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.5 ps, hold +3.9 ps, IR 0.30% | whole run, `runs/excerpts/map_engine_signoff.txt`, commit c4e2463 |
 | `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc and levels fail, ir open | top run 4, `runs/excerpts/scan_converter_signoff.txt`, commit b301e1f |
 | static IR drop, top | 1.4% | 1.54% on VDD, 1.84% on VSS at the elevation table, without the partitions' power (open); 3.30% and 4.46% with it on the earlier grid (run 3) | top runs 3 (b69c2c9) and 4 (b301e1f) |
 | static IR drop, PLL pair | 1.4% | 0.74% and 0.49% | top run 4 |
