@@ -187,3 +187,9 @@ $(SLEW_DIR)/%.log: FORCE
 	  DB=$(BUILD)/$(slew_level)/6_eco.odb SPEF=$(BUILD)/$(slew_level)/6_eco.spef \
 	  THREADS=1 REPORT_DIR=$(@D) timeout 900 $(LAYOUT) scripts/clock_slew.tcl > $@ 2>&1 && \
 	  grep -Eq '^clock slew $(subst ., ,$*): .*(PASS|no limit at [a-z]+)$$' $@
+
+# Equivalence proofs of surviving mutants, outside make checks: one gives no
+# answer within its budget, which fails, and stays listed in signoff/pending
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/mutants/prove.sh
