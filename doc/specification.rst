@@ -129,12 +129,12 @@ utilization targets, so their outlines follow from the RTL:
      - utilization
      - what sets it
    * - ``plane_part``
-     - 140.994 x 113.13 um
+     - 138.78 x 113.13 um
      - 54%
      - four macro columns of 16.72 um, two 10 um channels between outer and
        inner columns, and a datapath column sized for the logic
    * - ``map_engine``
-     - 68.958 x 128.52 um
+     - 66.42 x 123.66 um
      - 60%
      - logic only, in the west strip's height
 
@@ -143,10 +143,12 @@ decap fill left out, plus the macro area, over the core area of the routed
 block. The target holds when the figure rounds to the target's whole
 percent, and a project check measures it on each block's final layout.
 Scan, the clock tree and repair add area after the floorplan: 1.6% in the
-partition and 7 to 8% in the map engine, whose hold repair adds most. Each
-core is therefore sized for the routed area, the design's area at the
-floorplan times that growth over the target, and the routed blocks measure
-54.34% and 59.71%.
+partition and 7 to 8% in the map engine, whose hold repair adds most. The
+outlines above were sized at the floorplan, so the routed blocks stand at
+about 55% and 64%. Outlines sized for the routed area (140.994 x 113.13 um
+and 68.958 x 128.52 um) measured 54.34% and 59.71%, but the top missed
+setup with them (run record Top power grid and block outlines), so they
+are not in use.
 
 The four partitions stand in a 2 x 2 block against the south edge, the north
 row mirrored about x so that every partition's pins face the horizontal middle
@@ -155,8 +157,8 @@ height leaves: 270 um less the core margins, two partitions of 113.13 um and a
 north strip of at least 32 um (the PLL's 20 um plus its 5 um keep-out on both
 sides, and 2 um to spare) gives 10.53 um. The map engine stands in the west
 strip at the channel's west end, with the input FIFO, parser and refill. The
-east strip is at least 28.4 um wide, and 28.78 um on the site grid, which
-keeps the combine and the voxel port flops within 30 um of the east pins. The output FIFO's register file stands in
+east strip is 28.4 um wide, the most that keeps the combine and the voxel port
+flops within 30 um of the east pins. The output FIFO's register file stands in
 the north strip's east end, next to the strip. Only full-cycle paths join it
 to the combine and to the port, so it needs no place beside the pins, and the
 strip keeps its room for the combine. The PLL stands against the north edge

@@ -48,7 +48,7 @@ release bars on every level) were not run in this state.
 
 RTL freeze is declared: the RTL, the outline of 405 x 270 um (3:2, on the
 site and row grid, die area 109,350 um2) and the block outlines of
-140.994 x 113.13 um for `plane_part` and 68.958 x 128.52 um for `map_engine`
+138.78 x 113.13 um for `plane_part` and 66.42 x 123.66 um for `map_engine`
 are fixed. A later RTL change needs a reason from a report, a review or a
 failing test.
 
