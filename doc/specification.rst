@@ -146,9 +146,11 @@ Scan, the clock tree and repair add area after the floorplan: 1.6% in the
 partition and 7 to 8% in the map engine, whose hold repair adds most. The
 outlines above were sized at the floorplan, so the routed blocks stand at
 about 55% and 64%. Outlines sized for the routed area (140.994 x 113.13 um
-and 68.958 x 128.52 um) measured 54.34% and 59.71%, but the top missed
-setup with them (run record Top power grid and block outlines), so they
-are not in use.
+and 68.958 x 128.52 um) measured 54.34% and 59.71%, and both blocks passed
+sign-off with them. The top refitted to them missed setup in the first
+attempt, the slew and port buffer checks in the second and, with those
+mended, its static drop on VDD in the third (1.48% against 1.4%, run record
+Block outlines sized for the routed area), so they are not in use.
 
 The four partitions stand in a 2 x 2 block against the south edge, the north
 row mirrored about x so that every partition's pins face the horizontal middle

@@ -325,3 +325,32 @@ this file explain the runs that decided something.
      - 0
      - not recorded
 
+   * - ``block_outlines``, layout 2
+     - every level, blocks sized for their routed area, setup swaps in the
+       top's hold stage
+     - detailed route, ECO, swaps, views, GDS
+     - stage 4.4 (sign-off 7.8)
+     - 0
+     - stage 4.3 (sign-off 4.2)
+     - not recorded
+     - not run
+     - blocks 54.34% and 59.71%
+   * - ``block_outlines``, layout 3
+     - top: scan enable tree and port buffers kept
+     - detailed route, ECO, swaps, views, GDS
+     - stage 3.3 (sign-off -4.8)
+     - not recorded
+     - stage 4.9 (sign-off 4.7)
+     - not recorded
+     - not run
+     - blocks 54.34% and 59.71%
+   * - ``block_outlines``, layout 5
+     - top: wires derated in the setup swaps, every input port buffered and
+       kept (commit fe44012)
+     - detailed route, ECO, swaps, views, GDS
+     - stage 14.8 (sign-off 17.7)
+     - not recorded
+     - stage 5.2 (sign-off 6.5)
+     - not recorded
+     - see the closing run
+     - blocks 54.34% and 59.71%
