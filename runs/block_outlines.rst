@@ -120,3 +120,6 @@ The run was stopped after the top's verdict, before the project's checks, and
 the blocks returned to their frozen outlines on commit e27cdd6. A fourth try
 would start from the east strip's grid under the clock buffers and a via
 pitch at the map engine's edge.
+
+.. image:: block_outlines_top.png
+   :alt: Routed top of fe44012 on the resized blocks
