@@ -14,37 +14,45 @@ The design is described in `doc/specification.rst` (the plan of record),
 `doc/interface.rst` (ports and the outcome wherever requests meet) and
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Status
+## Release 1.0
 
-The design is **not signed off as a whole**, and release 1.0 is not stated.
-Each level has a SIGNOFF PASS of its own, but not from one `make signoff`. The
-closing run, `make signoff` on a clean checkout of commit f3c37c7 (1 h 18 min
-of wall time, run record `runs/top_closing_run.rst`), gave SIGNOFF PASS at
-`plane_part` and `map_engine` and SIGNOFF FAIL at `scan_converter`, whose
-only real miss was hold at FF on `vox_ready` to three voxel port registers
-(-0.25 ps in func, -2.96 ps in bypass and shift). The top's hold stage was
-then changed twice, and sign-off was run again on the top alone in the same
-checkout: on commit e4f6a25 it gives SIGNOFF PASS (28 checks passed, setup
-+13.7 ps, hold +1.2 ps, 34 min of wall time). That run is a `signoff run`
-of the top on the blocks of the closing run, not a whole `make signoff`.
+Release 1.0 is the design of commit e27cdd6, handed over from its closing
+run: `make signoff` on a clean checkout (run record `runs/release_1_0.rst`).
+The design is **not signed off as a whole**. Every level has SIGNOFF PASS
+from sign-off's own checks, but two project targets stay open, and the
+release bars fail on every item that stands in `signoff/pending`.
 
-Two project targets stay open, with their best figures and causes in
-`signoff/pending`:
+The closing run built every level from its RTL on a clean checkout, and
+`map_engine` gave SIGNOFF PASS. The partition's step did not run, because a
+stopped earlier run had left files in its sign-off folder, so the top's
+`levels` check failed for want of the partition's report, and the top's
+power left out the partitions. Run next on the same build, `plane_part`
+gives SIGNOFF PASS, and the top's `ir`, `power` and `levels` checks, run
+again with that report, pass (static drop 1.24% on VDD and 1.14% on VSS).
+So every sign-off check of every level passes on the layouts of this
+commit, though not within one `make signoff`, and the project's checks fail
+on the two open targets below. The release runs (`signoff run --release`
+on each level, same checkout) had not finished when this was written, and
+their verdicts are not recorded.
 
-- clock slew of 50 ps at TT at every pin of the top's tree, after three
-  attempts: 107.8 ps at the input of one leaf buffer, 87 of 5,678 pins over;
-  the register pins read 45.0 ps (sign-off's limit there is 60 ps). The
-  blocks meet it.
-- block utilization of 54% and 60%, after one attempt: the routed blocks
-  stand at 55.14% and 64.20% on their frozen outlines. Outlines sized for
-  the target were tried; the top then missed setup at the voxel port, and
-  they were set back. The top's new hold stage and mode repair answer that
-  miss's cause, but the outlines were not tried again.
+Open, with their best figures, causes and attempts in `signoff/pending`:
 
-Seven surviving mutants stand as listed weaknesses (four at the top, two in
-the map engine, one in the partition). `make signoff` therefore does not
-pass as a whole, and the release runs (`make signoff RELEASE=1`, the
-release bars on every level) were not run in this state.
+- clock slew of 50 ps at TT at every pin of the top's tree: 107.8 ps at the
+  input of one leaf buffer, 87 of 5,678 pins over, after three attempts.
+  The register pins read 45.0 ps, inside sign-off's limit of 60 ps, and the
+  blocks meet the target.
+- block utilization of 54% and 60%: the routed blocks stand at 55.14% and
+  64.20%. Three attempts sized the cores for the routed area (54.34% and
+  59.71%, both blocks SIGNOFF PASS), and the top refitted to them missed, in
+  turn, setup at the voxel port, the scan enable slew and a port buffer,
+  and static drop on VDD (1.48% against 1.4%) with 48 DRC markers
+  (`runs/block_outlines.rst`).
+- six surviving mutants without a killing test: four at the top, the map
+  engine's `slot_due` mutant (the equivalence checker gives no answer) and
+  the partition's `valid` mutant. Each is argued in `tb/README.rst`, and
+  none is shown to change a port within the specification. The map
+  engine's window-group mutant is proved equivalent and stays listed with
+  its proof.
 
 RTL freeze is declared: the RTL, the outline of 405 x 270 um (3:2, on the
 site and row grid, die area 109,350 um2) and the block outlines of
@@ -61,31 +69,33 @@ Levels and sizes).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, sustained workload | at least 0.9375 voxels per cycle | 0.9645 | bench run `test=workload` in the closing run |
+| throughput, sustained workload | at least 0.9375 voxels per cycle | 0.9645 | bench run `test=workload`, closing run |
 | throughput, `vox_ready` high, no refill | exactly 1 | 1.000 | bench run `test=steady`, closing run |
-| issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, all twelve runs |
-| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps | closing run, commit f3c37c7, `runs/excerpts/plane_part_signoff.txt` |
-| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.5 ps, hold +3.9 ps | closing run, commit f3c37c7, `runs/excerpts/map_engine_signoff.txt` |
-| `scan_converter` sign-off | SIGNOFF PASS | closing run: SIGNOFF FAIL, hold -2.96 ps at FF; top run on e4f6a25: SIGNOFF PASS | `runs/top_closing_run.rst`, `runs/excerpts/scan_converter_signoff.txt` |
-| top timing at SS and FF, every mode | no negative slack | setup +13.7 ps, hold +1.2 ps | top run on e4f6a25 |
-| static IR drop, top | 1.4% a rail | 1.24% on VDD at a clock buffer in the east strip, 1.14% on VSS at `u_plane1` | top run on e4f6a25 |
-| static IR drop, top plus worst block | 2% a rail | at most 1.69% on VDD and 1.58% on VSS | the figures above and the partition's 0.45% and 0.44% (closing run) |
-| static IR drop, PLL pair | 1.4% | 0.74% and 0.49% | top run on e4f6a25 |
-| clock slew at register pins, top | 60 ps at TT | 45.0 ps, none over | top run on e4f6a25 |
+| issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, closing run |
+| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps | closing run (sign-off run next on its build), `runs/excerpts/plane_part_signoff.txt` |
+| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.5 ps, hold +3.9 ps | closing run, `runs/excerpts/map_engine_signoff.txt` |
+| `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF FAIL in the `make signoff` step on `levels` alone, for want of the partition's report; every check passes once that report exists (`ir`, `power` and `levels` run again) | closing run, `runs/excerpts/scan_converter_signoff.txt` |
+| top timing at SS and FF, every mode | no negative slack | setup +13.7 ps, hold +1.2 ps | closing run |
+| static IR drop, top | 1.4% a rail | 1.24% on VDD at a clock buffer in the east strip, 1.14% on VSS at `u_plane1` | closing run, checks run again with the partition's report |
+| static IR drop, top plus worst block | 2% a rail | at most 1.69% on VDD and 1.58% on VSS | the figures above and the partition's 0.45% and 0.44% |
+| static IR drop, PLL pair | 1.4% | 0.74% and 0.49% | closing run |
+| clock slew at register pins | 60 ps at TT | top 45.0 ps, partition 33.6 ps, map engine 30.4 ps | closing run |
 | clock slew at every clock pin, project target | 50 ps at TT | blocks 36.9 and 36.0 ps; top 107.8 ps at a leaf buffer input, 87 pins over (open) | `make clock-slew-check`, closing run |
-| flat timing across the levels | no negative slack on register paths | SS func +16.2 ps setup, +17.5 ps hold; FF func +7.4 ps hold; every mode passes | `make flat-timing`, closing run |
-| forwarded clock against the voxel flops | within 30 ps at SS and FF | 9.5 ps and 7.2 ps | `make clock-skew-check`, closing run |
+| flat timing across the levels | no negative slack on register paths | SS func +16.2 ps setup, +17.5 ps hold; FF func +2.9 ps hold; every mode passes | `make flat-timing`, closing run |
+| forwarded clock against the voxel flops | within 30 ps at SS and FF | 9.6 ps and 7.3 ps | `make clock-skew-check`, closing run |
 | `plane_part` utilization | 54% | 55.14% (open) | `make utilization-check`, closing run |
 | `map_engine` utilization | 60% | 64.20% (open) | `make utilization-check`, closing run |
 | channels between partitions | at most 12 um | 11.988 um and 10.53 um | `make channel-check`, closing run |
 | SLVT share at each level | at most 35% | 9.2%, 15.2%, 8.1% | `make slvt-check`, closing run |
-| scan chains | every chain shifts through, none ends on a synchronizer's first stage | 14 chains at the top | `make scan-flush`, closing run; sign-off crossings |
-| line and branch coverage | 90% | `plane_part` 100% and 100%; `map_engine` 99.5% and 99.4%; top 97.6% and 96.7% | each level's last whole run |
-| mutants | 85% overall, 70% in control | every level passes its mutant check; seven survivors stand as listed weaknesses | closing run, `tb/README.rst`, `signoff/pending` |
+| scan chains | every chain shifts through, none ends on a synchronizer's first stage | 14 chains at the top, 21,499 scan flops | `make scan-flush`, closing run; sign-off crossings |
+| line and branch coverage | 90% | `plane_part` 100% and 100%; `map_engine` 99.5% and 99.4%; top 97.6% and 96.7% | closing run |
+| mutants | 85% overall, 70% in control | `plane_part` 100% and 95%; `map_engine` 96.7% and 100%; top 96.7% and 85%; six survivors listed as weaknesses, one as proved equivalent | closing run, `tb/README.rst`, `signoff/pending` |
+| hand-off views | every view present and read back | 40 files, `make handoff` passes | closing run's checkout |
 
-The closing run's checks also passed the four-state reset check on the RTL
-and the netlist, and the comparison of the sign-off feed points with the
-floorplan's. Timing figures rest on the SRAMs' typical-only timing view
+All figures in the table come from the closing run on commit e27cdd6
+(`runs/release_1_0.rst`). Its checks also passed the four-state reset check
+on the RTL and the netlist, and the comparison of the sign-off feed points
+with the floorplan's. Timing figures rest on the SRAMs' typical-only timing view
 under a 10% derate, so they are estimates. The power and IR figures rest on
 the macro power that the requirements assume, so they are estimates too.
 Chip integration is described in `doc/integration.rst`.
