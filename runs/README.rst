@@ -354,3 +354,13 @@ this file explain the runs that decided something.
      - not recorded
      - see the closing run
      - blocks 54.34% and 59.71%
+   * - ``release_1_0``, closing run
+     - every level from a clean checkout, commit e27cdd6
+     - ``make signoff``, then the partition's sign-off and the top's drop
+       and levels on the same build
+     - top stage 2.7 (sign-off 13.7); blocks sign-off 17.3 and 3.5
+     - 0
+     - top stage 2.9 (sign-off 1.2); blocks sign-off 5.6 and 3.9
+     - 1
+     - 0
+     - not recorded

@@ -18,9 +18,10 @@ The design is described in `doc/specification.rst` (the plan of record),
 
 Release 1.0 is the design of commit e27cdd6, handed over from its closing
 run: `make signoff` on a clean checkout (run record `runs/release_1_0.rst`).
-The design is **not signed off as a whole**. Every level has SIGNOFF PASS
-from sign-off's own checks, but two project targets stay open, and the
-release bars fail on every item that stands in `signoff/pending`.
+The design is **not signed off as a whole**. On this commit's layouts every
+sign-off check of every level passes, the blocks with SIGNOFF PASS and the
+top over two runs, but two project targets stay open, and the release bars
+fail on every item that stands in `signoff/pending`.
 
 The closing run built every level from its RTL on a clean checkout, and
 `map_engine` gave SIGNOFF PASS. The partition's step did not run, because a
