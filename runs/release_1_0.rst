@@ -111,8 +111,10 @@ Hand-off
 --------
 
 ``make handoff`` on the same checkout (50 s) collected 40 files, read each
-back and passed. The manifest names commit e27cdd6 with the tree dirty,
-because the record runs had changed ``runs/signoff.csv`` in the checkout.
+back and passed. Run while the record runs had changed ``runs/signoff.csv``
+in the checkout, its manifest named commit e27cdd6 with the tree dirty. Run
+again once the record equalled the committed one, it names the commit with
+the tree clean, with the same files.
 
 .. code-block:: text
 
@@ -121,12 +123,44 @@ because the record runs had changed ``runs/signoff.csv`` in the checkout.
    handoff abstracts PASS
    handoff timing scan_converter func PASS: slow setup 3.6 hold 17.5, typical setup 92.6 hold 10.8, fast setup 139.8 hold 2.9 ps
    handoff gds PASS
+   manifest build/handoff/manifest.csv: 40 files, commit e27cdd6f5398 (clean), plane_part current, map_engine current, scan_converter current
 
 Release runs
 ------------
 
-The release runs (``signoff run signoff/NAME.toml --release`` on each level,
-in the same checkout) had not finished when this record was written.
+``signoff run signoff/NAME.toml --release`` ran on each level in turn, in
+the same checkout and on the same build, each with its own output folder
+and eight jobs. The release bars compare each level's main figures with the
+committed record (within 2%) and allow nothing of sign-off's own to stay
+open. The project's open targets and mutants stand in ``signoff/pending``
+under names of the project's own, outside sign-off's items, so the bars do
+not judge them.
+
+.. code-block:: text
+
+   plane_part     602 s  SIGNOFF PASS plane_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+                         PASS  record       16 of 16 items passed, 0 s
+   map_engine     941 s  SIGNOFF PASS map_engine: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+                         PASS  record       16 of 16 items passed, 0 s
+   scan_converter 2042 s  SIGNOFF PASS scan_converter: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+                         PASS  ir           4 of 4 items passed, 985 s
+                         PASS  drc          3 of 3 items passed, 2036 s
+                         PASS  levels       2 of 2 items passed, 0 s
+                         PASS  record       17 of 17 items passed, 0 s
+
+Every level gives SIGNOFF PASS under the release bars, with the closing
+run's figures (top setup +13.7 ps, hold +1.2 ps). The whole lines are in
+``runs/excerpts/*_release.txt``. The release runs took 59 min 45 s in all.
+
+Not run: ``make signoff RELEASE=1`` as one target, since the release runs
+were started by hand on the closing run's build; the project's checks under
+the release runs, whose inputs had not changed since the closing run; and
+``make mutant-proofs``, which is outside ``make signoff`` and was run on its
+own (it fails on the map engine's mutant 3, as listed). The map engine's
+own hold margin is 3.9 ps, under the 4 to 6 ps that flat timing takes from
+a block, and flat timing of the same layouts passes with +2.9 ps at FF.
+``.ci/run`` passed 9 of 9 steps on a clone of commit 72600fe with an empty
+HOME (19 min 13 s).
 
 The record of figures (``runs/signoff.csv``) that the closing run wrote
 equals the committed one line for line, so the closing run reproduced the

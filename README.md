@@ -19,9 +19,9 @@ The design is described in `doc/specification.rst` (the plan of record),
 Release 1.0 is the design of commit e27cdd6, handed over from its closing
 run: `make signoff` on a clean checkout (run record `runs/release_1_0.rst`).
 The design is **not signed off as a whole**. On this commit's layouts every
-sign-off check of every level passes, the blocks with SIGNOFF PASS and the
-top over two runs, but two project targets stay open, and the release bars
-fail on every item that stands in `signoff/pending`.
+level gives SIGNOFF PASS, but two project targets stay open, on which
+`make signoff` fails, and six surviving mutants stand as weaknesses, all
+listed in `signoff/pending`.
 
 The closing run built every level from its RTL on a clean checkout, and
 `map_engine` gave SIGNOFF PASS. The partition's step did not run, because a
@@ -33,8 +33,11 @@ again with that report, pass (static drop 1.24% on VDD and 1.14% on VSS).
 So every sign-off check of every level passes on the layouts of this
 commit, though not within one `make signoff`, and the project's checks fail
 on the two open targets below. The release runs (`signoff run --release`
-on each level, same checkout) had not finished when this was written, and
-their verdicts are not recorded.
+on each level, same checkout and build) give SIGNOFF PASS at `plane_part`,
+`map_engine` and `scan_converter`, each in one run, with the figures of the
+record. The release bars judge sign-off's own items; the project's open
+targets and mutants below stand outside them, and they keep the design from
+being signed off as a whole.
 
 Open, with their best figures, causes and attempts in `signoff/pending`:
 
@@ -73,9 +76,9 @@ Levels and sizes).
 | throughput, sustained workload | at least 0.9375 voxels per cycle | 0.9645 | bench run `test=workload`, closing run |
 | throughput, `vox_ready` high, no refill | exactly 1 | 1.000 | bench run `test=steady`, closing run |
 | issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, closing run |
-| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps | closing run (sign-off run next on its build), `runs/excerpts/plane_part_signoff.txt` |
-| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.5 ps, hold +3.9 ps | closing run, `runs/excerpts/map_engine_signoff.txt` |
-| `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF FAIL in the `make signoff` step on `levels` alone, for want of the partition's report; every check passes once that report exists (`ir`, `power` and `levels` run again) | closing run, `runs/excerpts/scan_converter_signoff.txt` |
+| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps; also under the release bars | closing run (sign-off run next on its build) and release run, `runs/excerpts/plane_part_signoff.txt` |
+| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.5 ps, hold +3.9 ps; also under the release bars | closing run and release run, `runs/excerpts/map_engine_signoff.txt` |
+| `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars (29 passed); in the `make signoff` step it failed `levels` alone, for want of the partition's report | release run and closing run, `runs/excerpts/scan_converter_release.txt` |
 | top timing at SS and FF, every mode | no negative slack | setup +13.7 ps, hold +1.2 ps | closing run |
 | static IR drop, top | 1.4% a rail | 1.24% on VDD at a clock buffer in the east strip, 1.14% on VSS at `u_plane1` | closing run, checks run again with the partition's report |
 | static IR drop, top plus worst block | 2% a rail | at most 1.69% on VDD and 1.58% on VSS | the figures above and the partition's 0.45% and 0.44% |
