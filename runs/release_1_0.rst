@@ -12,9 +12,8 @@ Closing run, commit e27cdd6
 
 ``make signoff`` built every level from its RTL, ran sign-off on each level
 in turn and then the project's checks, in 57 min 43 s of wall time. The
-layouts that it built are those of the earlier runs of the same scripts:
-the blocks' GDS equal those of commit c4e2463, and the top's sign-off
-figures equal those of the top run on e4f6a25.
+blocks' sign-off figures equal those of the closing run of f3c37c7, and the
+top's those of the top run on e4f6a25, which the committed record holds.
 
 The partition's step did not run. Its sign-off refused the output folder,
 which held files from a stopped run: a first start of this closing run was
