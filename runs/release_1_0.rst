@@ -7,6 +7,46 @@ records that came after it. Its closing run is ``make signoff`` on a clean
 checkout, a fresh clone with an empty ``build/`` outside the project folder,
 with eight threads. The later commits change only records and documents.
 
+Closing run, commit 491e374
+---------------------------
+
+The design of e27cdd6 was signed off again in one piece: ``make signoff``
+with eight threads on a fresh clone of commit 491e374, whose later commits
+change only records and documents, with an empty ``build/`` outside the
+project folder. It took 74 min 14 s of wall time, and every level gave
+SIGNOFF PASS in the same run. The make target then failed on the project's
+checks, on utilization and clock slew alone. The record that the run wrote,
+runs/signoff.csv, equals the committed one.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 73 s      (plane_part)
+   PASS  drc          3 of 3 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 519 s
+   SIGNOFF PASS plane_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        30 of 30 items passed, 134 s     (map_engine)
+   PASS  drc          3 of 3 items passed, 830 s
+   PASS  ir           2 of 2 items passed, 872 s
+   SIGNOFF PASS map_engine: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        63 of 63 items passed, 388 s     (scan_converter)
+   PASS  ir           4 of 4 items passed, 1223 s
+           drop/VDD 1.2406 % (at most 1.4), 8.68 mV at clkbuf_leaf_0__04800_ (380.781, 184.41)
+           drop/VSS 1.1364 % (at most 1.4), 7.96 mV at u_plane1 (306.126, 56.96)
+           drop/VDDPLL 0.74114 %, drop/VSSPLL 0.49471 %
+   PASS  drc          3 of 3 items passed, 2240 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... power_mw=288.81 period_ns=8 setup_slack_ns=0.01374 hold_slack_ns=0.001235 ...
+   SIGNOFF PASS scan_converter: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   make checks:
+   utilization: FAIL (plane_part 55.14%, map_engine 64.20%)
+   clock slew scan_converter typical func: worst 107.8 ps at clkbuf_leaf_67_net3651/A, 87 of 5678 pins over 50 ps: FAIL
+   every other project check: PASS, with the figures of the run below
+   sign-off not passed: checks
+
+The figures of each level are those of the earlier closing run below,
+which this run repeats byte for byte in the layouts.
+
 Closing run, commit e27cdd6
 ---------------------------
 

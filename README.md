@@ -23,16 +23,14 @@ level gives SIGNOFF PASS, but two project targets stay open, on which
 `make signoff` fails, and six surviving mutants stand as weaknesses, all
 listed in `signoff/pending`.
 
-The closing run built every level from its RTL on a clean checkout, and
-`map_engine` gave SIGNOFF PASS. The partition's step did not run, because a
-stopped earlier run had left files in its sign-off folder, so the top's
-`levels` check failed for want of the partition's report, and the top's
-power left out the partitions. Run next on the same build, `plane_part`
-gives SIGNOFF PASS, and the top's `ir`, `power` and `levels` checks, run
-again with that report, pass (static drop 1.24% on VDD and 1.14% on VSS).
-So every sign-off check of every level passes on the layouts of this
-commit, though not within one `make signoff`, and the project's checks fail
-on the two open targets below. The release runs (`signoff run --release`
+The first closing run built every level from its RTL on a clean checkout,
+but the partition's step did not run, because a stopped earlier run had
+left files in its sign-off folder. A second closing run, `make signoff` on
+a fresh clone of commit 491e374 (the same design; the later commits hold
+records and documents), gave SIGNOFF PASS at `plane_part`, `map_engine`
+and `scan_converter` in one run of 74 min 14 s, with the figures below,
+and failed on the project's checks for utilization and clock slew alone.
+The release runs (`signoff run --release`
 on each level, same checkout and build) give SIGNOFF PASS at `plane_part`,
 `map_engine` and `scan_converter`, each in one run, with the figures of the
 record. The release bars judge sign-off's own items; the project's open
@@ -76,11 +74,11 @@ Levels and sizes).
 | throughput, sustained workload | at least 0.9375 voxels per cycle | 0.9645 | bench run `test=workload`, closing run |
 | throughput, `vox_ready` high, no refill | exactly 1 | 1.000 | bench run `test=steady`, closing run |
 | issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, closing run |
-| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps; also under the release bars | closing run (sign-off run next on its build) and release run, `runs/excerpts/plane_part_signoff.txt` |
+| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.3 ps, hold +5.6 ps; also under the release bars | closing runs and release run, `runs/excerpts/plane_part_signoff.txt` |
 | `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.5 ps, hold +3.9 ps; also under the release bars | closing run and release run, `runs/excerpts/map_engine_signoff.txt` |
-| `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars (29 passed); in the `make signoff` step it failed `levels` alone, for want of the partition's report | release run and closing run, `runs/excerpts/scan_converter_release.txt` |
+| `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), also under the release bars (29 passed) | second closing run and release run, `runs/excerpts/scan_converter_release.txt` |
 | top timing at SS and FF, every mode | no negative slack | setup +13.7 ps, hold +1.2 ps | closing run |
-| static IR drop, top | 1.4% a rail | 1.24% on VDD at a clock buffer in the east strip, 1.14% on VSS at `u_plane1` | closing run, checks run again with the partition's report |
+| static IR drop, top | 1.4% a rail | 1.24% on VDD at a clock buffer in the east strip, 1.14% on VSS at `u_plane1` | second closing run |
 | static IR drop, top plus worst block | 2% a rail | at most 1.69% on VDD and 1.58% on VSS | the figures above and the partition's 0.45% and 0.44% |
 | static IR drop, PLL pair | 1.4% | 0.74% and 0.49% | closing run |
 | clock slew at register pins | 60 ps at TT | top 45.0 ps, partition 33.6 ps, map engine 30.4 ps | closing run |
@@ -97,7 +95,8 @@ Levels and sizes).
 | hand-off views | every view present and read back | 40 files, `make handoff` passes | closing run's checkout |
 
 All figures in the table come from the closing run on commit e27cdd6
-(`runs/release_1_0.rst`). Its checks also passed the four-state reset check
+(`runs/release_1_0.rst`), and the second closing run on 491e374 repeated
+them. Its checks also passed the four-state reset check
 on the RTL and the netlist, and the comparison of the sign-off feed points
 with the floorplan's. Timing figures rest on the SRAMs' typical-only timing view
 under a 10% derate, so they are estimates. The power and IR figures rest on
