@@ -63,6 +63,7 @@ proc swap_late_buffers {setup_margin hold_margin} {
     foreach point [get_property $path_end points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {![llength $cell] || ![get_property $cell is_buffer] || [get_property [get_property $point pin] direction] ne "output"} continue
+      if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
       if {![regexp {^(.*)_(R|L|SL)$} [get_property $cell ref_name] -> base flavour]} continue
       set best [get_property $cell ref_name]
       foreach faster [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {

@@ -34,6 +34,126 @@ foreach inst [$block getInsts] {
 foreach {inst region} $taken { $region addInst $inst }
 puts "leaf buffers joined to their sinks' region: [expr {[llength $taken] / 2}]"
 
+# Tree cells near their loads
+# The tree builder legalizes its buffers itself, and the east strip's
+# regions and the blockage over the channel's east mouth keep cells of no
+# region out. So the root buffers of the combine's gated trees stood at the
+# mouth's west end, 65 um west of their gates and loads, and those of the
+# output FIFO's entries at the FIFO region's west edge, up to 110 um from
+# their far leaves; their nets reached 58 to 108 ps of slew at TT on the
+# routed top, while every clock net that reached 60 um or less stayed at
+# 45 ps. From the leaves up, a tree buffer or clock gate moves to the centre
+# of its loads' box where that shortens its net's reach by more than 15 um,
+# and a buffer joins the region that the centre stands in; the legalizer
+# then places it there. A cell behind another tree cell moves only where
+# its input net then reaches no farther than before or than 55 um. One
+# behind the clock mux or a port, which stay, moves only where the longer
+# of its own net's and its input net's reach gets shorter so.
+proc clock_point {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc farthest_load {point loads} {
+  set farthest 0
+  foreach load $loads {
+    set distance [expr {abs([lindex $point 0] - [lindex $load 0]) + abs([lindex $point 1] - [lindex $load 1])}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  return $farthest
+}
+
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc tree_input {inst} {
+  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc is_tree_cell {inst} {
+  expr {[string match clkbuf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]}
+}
+
+proc tree_depth {inst} {
+  if {[info exists ::tree_depths($inst)]} { return $::tree_depths($inst) }
+  set depth 0
+  set net [[tree_output $inst] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_tree_cell $load]} { set depth [expr {max($depth, [tree_depth $load] + 1)}] }
+    }
+  }
+  set ::tree_depths($inst) $depth
+  return $depth
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] { lappend region_boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[is_tree_cell $inst] && [tree_output $inst] ne "NULL"} { lappend tree_buffers [list $inst [tree_depth $inst]] }
+}
+set clock_buffer_gain [expr {round(15.0 * $dbu)}]
+set clock_input_reach [expr {round(55.0 * $dbu)}]
+set moved 0
+foreach entry [lsort -integer -index 1 $tree_buffers] {
+  set inst [lindex $entry 0]
+  set net [[tree_output $inst] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads {}
+  set blocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { set blocked 1 }
+    lappend loads [clock_point [$iterm getInst]]
+  }
+  if {$blocked || ![llength $loads]} continue
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set input [[tree_input $inst] getNet]
+  set driver ""
+  set others {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[$iterm getInst] ne $inst} { lappend others [clock_point [$iterm getInst]] }
+  }
+  if {$driver eq "" || [llength [$input getBTerms]]} continue
+  set before [farthest_load [clock_point $inst] $loads]
+  set after [farthest_load $centre $loads]
+  set origin [clock_point $driver]
+  set input_before [farthest_load $origin [concat $others [list [clock_point $inst]]]]
+  set input_after [farthest_load $origin [concat $others [list $centre]]]
+  if {[is_tree_cell $driver]} {
+    if {$input_after > max($input_before, $clock_input_reach)} continue
+  } else {
+    set before [expr {max($before, $input_before)}]
+    set after [expr {max($after, $input_after)}]
+  }
+  if {$before - $after <= $clock_buffer_gain} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $centre 0] - [$master getWidth] / 2}] [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+  foreach box $region_boxes {
+    lassign $box region x1 y1 x2 y2
+    if {[lindex $centre 0] >= $x1 && [lindex $centre 0] < $x2 && [lindex $centre 1] >= $y1 && [lindex $centre 1] < $y2} {
+      if {[$inst getRegion] eq "NULL"} { $region addInst $inst }
+      break
+    }
+  }
+  incr moved
+}
+puts "tree buffers moved to their loads: $moved"
+
 # Clock gate sizes
 # Sign-off limits the clock slew at register and gate pins to 60 ps at TT.
 # Repair before the tree sizes some clock gates up to the DC variants, whose
@@ -48,7 +168,170 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "DC clock gates back to ICGx4: $resized"
+
+# Long nets left
+# Some nets still reach far after the moves: the core and fabric roots run
+# 140 um to their first tree buffer, and some nets of the core tree join
+# leaf buffers 120 um apart or run from the channel into the east strip.
+# On the routed top those read 52 to 66 ps at TT. A net whose loads are all
+# buffers and gates and that reaches more than 65 um is split: its loads
+# are grouped around the farthest one, and every group gets a buffer at its
+# median or, where that lies beyond the reach, a repeater on the way to it,
+# whose own net is split again. Every load of the net gets one new buffer,
+# which takes about the time that the long wire loses. Nets into the blocks
+# and the PLL are left as built.
+proc clock_net_point {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_net_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc median_point {points} {
+  set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set middle [expr {[llength $points] / 2}]
+  list [lindex $xs $middle] [lindex $ys $middle]
+}
+
+proc add_reach_buffer {net loads point} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_root_buffer]
+  set name [format "clkbuf_reach_%d" $::reach_buffers]
+  incr ::reach_buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block clknet_reach_[expr {$::reach_buffers - 1}]]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $buffer setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+# A repeater stands on rows and off the blocks and macros. The way to the
+# load goes first along x or first along y, and the repeater takes the
+# farthest point on a row within the reach and beyond a quarter of it,
+# searched a row height at a time; with none, the
+# repeater stands beside its driver and drives the long wire alone. The
+# floorplan's repeater bays give the vertical channel rows for them.
+set ::block_boxes {}
+set ::row_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  lappend ::row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc placeable {point} {
+  lassign $point x y
+  foreach box $::block_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 0 }
+  }
+  foreach box $::row_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+  }
+  return 0
+}
+
+# The farthest point on a row along either way, from the reach back to a
+# quarter of it, in steps of a row
+proc repeater_point {origin target reach} {
+  lassign $origin x0 y0
+  lassign $target x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  set row [expr {round(0.27 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  for {set step $reach} {$step >= $reach / 4} {incr step -$row} {
+    set along [expr {min($step, abs($dx))}]
+    set x_first [list [expr {$x0 + $sx * $along}] [expr {$y0 + $sy * min($step - $along, abs($dy))}]]
+    set along [expr {min($step, abs($dy))}]
+    set y_first [list [expr {$x0 + $sx * min($step - $along, abs($dx))}] [expr {$y0 + $sy * $along}]]
+    foreach point [list $x_first $y_first] {
+      if {[placeable $point]} { return $point }
+    }
+  }
+  return $origin
+}
+
+proc split_clock_net {net reach depth} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} return
+    lappend loads [list $iterm [clock_net_point $inst]]
+  }
+  if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} return
+  set origin [clock_net_point $driver]
+  set farthest 0
+  foreach load $loads { set farthest [expr {max($farthest, [clock_net_distance $origin [lindex $load 1]])}] }
+  # A clock gate drives like a small buffer, so its net gets a shorter reach.
+  if {[string match ICG* [[$driver getMaster] getName]]} { set reach [expr {min($reach, $::gate_net_reach)}] }
+  if {$farthest <= $reach} return
+  if {$depth >= 6} {
+    puts "clock net [$net getName] still reaches [dbu_to_um $farthest] um after $depth splits"
+    return
+  }
+  # Groups around the farthest load left
+  set left [lsort -integer -decreasing -index 2 [lmap load $loads { list {*}$load [clock_net_distance $origin [lindex $load 1]] }]]
+  set groups {}
+  while {[llength $left]} {
+    set seed [lindex $left 0 1]
+    set group {}
+    set rest {}
+    foreach load $left {
+      if {[clock_net_distance $seed [lindex $load 1]] <= $reach} { lappend group $load } else { lappend rest $load }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  # Each group gets a buffer at its median, or, where that lies beyond the
+  # reach of the driver, a repeater at the reach on the way to it.
+  foreach group $groups {
+    set target [median_point [lmap load $group { lindex $load 1 }]]
+    set length [clock_net_distance $origin $target]
+    if {$length <= $reach} {
+      set point $target
+    } else {
+      set point [repeater_point $origin $target $reach]
+    }
+    set out [add_reach_buffer $net [lmap load $group { lindex $load 0 }] $point]
+    if {$point ne $origin} { split_clock_net $out $reach [expr {$depth + 1}] }
+  }
+}
+
+set clock_net_reach 65.0
+# An ICGx4 that drove eight leaf buffers over 97 um of the east strip,
+# 55 um at most from each, gave them 52.6 ps at TT and 72 ps at SS.
+set ::gate_net_reach [expr {round(40.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set ::reach_buffers 0
+set reach [expr {round($clock_net_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $net }
+}
+foreach net $clock_nets { split_clock_net $net $reach 0 }
+global_connect
+puts "buffers added for the reach of clock nets ($clock_net_reach um): $::reach_buffers"
 detailed_placement
+
 
 # Forwarded clock
 # The RTL drives vox_clk from the root of the core tree, which is 300 um
@@ -110,6 +393,23 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+# Estimated slew at the clock pins of the tree, worst first
+set clock_slews {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} { lappend clock_slews [list $slew [get_full_name $pin] [$net getName]] }
+  }
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+set over 0
+foreach entry $clock_slews { if {[lindex $entry 0] > 50.0} { incr over } }
+puts "estimated clock slew over 50 ps at slow: $over of [llength $clock_slews] pins"
+foreach entry [lrange $clock_slews 0 14] { puts [format "estimated clock slew %6.1f ps at %s on %s" {*}$entry] }
 report_clock_skew
 report_clock_latency
 report_worst_slack -max

@@ -129,6 +129,44 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Repeater bays
+# The vertical channel is too narrow for rows with taps, so cut_rows
+# removes them, and the clock tree's trunk from the root at the PLL to the
+# block's middle, 128 um, had no place for a repeater: with one load it
+# read 57.6 ps of slew at TT against the 50 ps target. Four rows at the
+# middle of each half of the channel, with a tap at each end, give the
+# clock script a place for repeaters there.
+set bay_rows 4
+set bay_left [expr {$west_x + $partition_width + $block_halo}]
+set bay_right [expr {$east_x - $block_halo}]
+set bay_sites [expr {int(floor(($bay_right - $bay_left) / $site_width + 1e-6))}]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_site [[lindex [$block getRows] 0] getSite]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set bays 0
+foreach middle [list [expr {$south_y + $partition_height / 2}] [expr {$north_y + $partition_height / 2}]] {
+  set first [expr {int(round(($middle - $core_bottom) / $row_height)) - $bay_rows / 2}]
+  for {set index $first} {$index < $first + $bay_rows} {incr index} {
+    set y [expr {round(($core_bottom + $index * $row_height) * $dbu)}]
+    set orient ""
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $y} { set orient [$row getOrient]; break }
+    }
+    if {$orient eq ""} { error "no row at [dbu_to_um $y] um to copy for a repeater bay" }
+    set x [expr {round($bay_left * $dbu)}]
+    odb::dbRow_create $block bay_row_$bays $row_site $x $y $orient HORIZONTAL $bay_sites [expr {round($site_width * $dbu)}]
+    foreach {side tap_x} [list west $x east [expr {$x + round(($bay_sites * $site_width) * $dbu) - [$tap_master getWidth]}]] {
+      set tap [odb::dbInst_create $block $tap_master bay_tap_${bays}_$side]
+      $tap setOrient $orient
+      $tap setLocation $tap_x $y
+      $tap setPlacementStatus "FIRM"
+    }
+    incr bays
+  }
+}
+puts [format "repeater bays: %d rows of %.2f um in the vertical channel" $bays [expr {$bay_sites * $site_width}]]
+
 source flow/scan_converter/power.tcl
 
 # Pins

@@ -4,7 +4,8 @@
 # both loaded the generated core clock's latency mixes them: on one routed
 # layout they read hold at the voxel port 4.7 ps better than a session of
 # the fast corner alone, as sign-off times it. This stage times each corner
-# on its own. STEP=setup writes each cell's setup slack at SS in every mode;
+# on its own. STEP=setup first speeds up ends near zero at SS, then writes
+# each cell's setup slack at SS in every mode;
 # STEP=hold swaps cells on paths under the hold margin at FF to a slower
 # threshold flavour of the same outline and pins, so that no wire changes,
 # and only cells with setup slack to spare; STEP=check fails where setup or
@@ -28,6 +29,8 @@ set table build/scan_converter/6_eco.setup_slack.tsv
 # for each swap on its end's chain, stays at 3 ps or more. The check below
 # times every end again.
 set hold_aim 9.0
+set setup_aim 3.0
+set setup_wire_derate 1.17
 set setup_floor 3.0
 set swap_cost 8.0
 set flavours {SL L R}
@@ -43,6 +46,45 @@ proc timing_modes {modes body} {
 
 switch $step {
   setup {
+    # Ends under the setup aim at SS take the fastest flavour of their
+    # register and a faster flavour of the cells on their worst path, from
+    # the end back, one step a cell. The route stage's repair reads all
+    # corners together and left func ends short on a layout that this
+    # session times alone. Sign-off's extraction read long wires up to 16%
+    # slower than the flow's: a path to the voxel port read +7.0 ps here and
+    # -4.8 ps in sign-off. So the wires here take a late derate of 1.17 in
+    # place of the constraints' 1.05. The hold swaps below only take cells
+    # with setup slack to spare.
+    set swapped {}
+    timing_modes $modes {
+      set_timing_derate -late $setup_wire_derate -net_delay
+      foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_aim] {
+        set endpoint [get_property $path endpoint]
+        set register [get_cells -quiet -of_objects $endpoint]
+        if {[llength $register] && [get_property $register is_sequential] && [regexp {^(.*)_(R|L)$} [get_property $register ref_name] -> base flavour]} {
+          replace_cell $register ${base}_SL
+          lappend swapped "$mode [get_full_name $register] ${base}_SL"
+        }
+        foreach point [lreverse [get_property $path points]] {
+          if {[get_property $endpoint slack_max] >= $setup_aim} break
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+          set cell [get_cells -of_objects $pin]
+          if {[get_property $cell is_macro] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+          if {![regexp {^(.*)_(R|L)$} [get_property $cell ref_name] -> base flavour]} continue
+          set faster ${base}_[lindex $flavours [expr {[lsearch $flavours $flavour] - 1}]]
+          replace_cell $cell $faster
+          lappend swapped "$mode [get_full_name $cell] $faster"
+        }
+      }
+    }
+    foreach line $swapped { puts "setup swap $line" }
+    puts "setup swaps: [llength $swapped]"
+    if {[llength $swapped]} {
+      write_db $database
+      write_def build/scan_converter/6_eco.def
+    }
+
     # Worst setup slack at each cell's outputs over every mode
     set slack [dict create]
     timing_modes $modes {
@@ -85,6 +127,7 @@ switch $step {
           if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} break
           set cell [get_cells -of_objects $pin]
           set name [get_full_name $cell]
+          if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
           if {![dict exists $spare $name] || [dict get $spare $name] - $swap_cost * ($end_swaps + 1) < $setup_floor} continue
           if {![regexp {^(.*)_(SL|L)$} [get_property $cell ref_name] -> base flavour]} continue
           set slower ${base}_[lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]

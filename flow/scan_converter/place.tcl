@@ -28,6 +28,25 @@ save_stage scan_converter 3_gplace 1
 unset_case_analysis [get_ports {scan_en scan_mode pll_bypass}]
 buffer_ports
 
+# buffer_ports leaves out ports whose loads it judges near enough, and once
+# left s_axis_aresetn driving its synchronizers and their scan bypass gates
+# directly, which sign-off fails. Any input port still without a buffer
+# gets one here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in $clock_ports} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {![llength $net]} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1 && [regexp {^input[0-9]+$} [get_full_name [get_cells -of_objects $loads]]]} continue
+  set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]
+  insert_buffer -net $net -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_$name -net_name input_$name
+  puts "port buffer added: [get_full_name $port]"
+}
+
 # The placer keeps cells of no region out of every region, and the voxel
 # port's new buffers stood 90 um west of their pins, in the channel. They
 # join the port's region.
@@ -75,6 +94,20 @@ while {$joined} {
   }
 }
 puts "scan enable buffers joined to their loads' region: [llength $taken]"
+
+# Setup repair removed the input buffer of s_axis_aresetn in one layout,
+# which sign-off fails (a port meets logic with no buffer between), so the
+# port buffers are kept from here on, at the size that repair_design chose.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^input(_[A-Za-z0-9_]+)?[0-9]+$} [$inst getName]]} { lappend port_buffers $inst }
+  }
+}
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
+puts "input port buffers kept: [llength $port_buffers]"
 detailed_placement
 read_constraints scan_converter
 

@@ -9,6 +9,28 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook route
 
+# Scan enable tree
+# The routed repair times func, where scan_en is a constant, so it never sees
+# the slew of the scan enable tree. Hold repair in a later stage once took a
+# BUFx8 of the tree down to BUFx2 with 41 scan enable loads, 349 ps at SS
+# against the 320 ps limit. The tree's buffers keep the size that the
+# placement's repair gave them.
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set scan_enable_buffers 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr scan_enable_buffers
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+puts "scan enable tree buffers kept: $scan_enable_buffers"
+
 global_route -verbose -allow_congestion -congestion_report_file build/scan_converter/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
