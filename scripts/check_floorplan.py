@@ -232,9 +232,14 @@ def main():
             macros.append((name, master, box, orientation))
         else:
             cells.append((name, master, box))
+    # The core is sized for the routed area, so the placed design stands
+    # below the target by the growth that the tree and repair still add.
     utilization = used / core_area
-    report.check(abs(utilization - wanted) <= UTILIZATION_TOLERANCE,
-                 f"utilization {100 * utilization:.1f}% is within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * wanted:.0f}%")
+    growth = float(settings.get("routed_growth", "nan"))
+    planned = wanted / growth
+    report.check(abs(utilization - planned) <= UTILIZATION_TOLERANCE,
+                 f"utilization {100 * utilization:.1f}% is within {100 * UTILIZATION_TOLERANCE:.0f} points of the planned "
+                 f"{100 * planned:.1f}% before the tree and repair ({100 * wanted:.0f}% routed)")
 
     # Macros: count, legal place, orientation with pins toward the middle
     counts = defaultdict(int)

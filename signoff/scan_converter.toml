@@ -366,10 +366,10 @@ sources.VSS = [
   ["M9", 389.080, 240.000],
 ]
 sources.VDDPLL = [
-  ["M9", 241.632, 259.970],
+  ["M9", 239.040, 259.970],
 ]
 sources.VSSPLL = [
-  ["M9", 229.632, 264.970],
+  ["M9", 227.040, 264.970],
 ]
 
 [[inserted]]

@@ -10,7 +10,7 @@ source flow/scan/swap.tcl
 # Core size from the target utilization, after the scan swap
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {[design_area] / $target_utilization}]
+set core_area [expr {[design_area] * $routed_growth / $target_utilization}]
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
 set core_left $core_margin

@@ -6,6 +6,9 @@ set level map_engine
 # The engine fills a strip beside the top's input logic, so the core keeps
 # the planned 85 by 45 shape at any netlist size.
 set target_utilization 0.60
+# Scan, the clock tree and repair grew the cell area by 8% from the
+# floorplan to the routed block, so the core is sized for the routed area.
+set routed_growth 1.08
 set core_aspect [expr {85.0 / 45.0}]
 set core_margin 1.08
 set pin_layer M4
@@ -30,4 +33,6 @@ set place_density 0.75
 # tree come off every port budget twice, once for setup and once for hold.
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set hold_margin 4
+# Hold inside the block read 4 to 6 ps worse in flat timing than alone, so
+# the block keeps more than that for itself.
+set hold_margin 8

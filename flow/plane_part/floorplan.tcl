@@ -30,7 +30,7 @@ set row_height 0.27
 set site_width 0.054
 set column_height [expr {2 * $bank_height + $table_height + 2 * $macro_keepout}]
 set core_height [expr {ceil(($column_height + 3.0) / $row_height) * $row_height}]
-set needed_area [expr {[design_area] / $target_utilization}]
+set needed_area [expr {[design_area] * $routed_growth / $target_utilization}]
 set core_width [expr {ceil($needed_area / $core_height / $site_width) * $site_width}]
 set core_left $core_margin
 set core_bottom $core_margin

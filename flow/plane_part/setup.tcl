@@ -4,6 +4,9 @@ set level plane_part
 
 # Floorplan
 set target_utilization 0.54
+# Scan, the clock tree and repair grew the cell area by 1.6% from the
+# floorplan to the routed block, so the core is sized for the routed area.
+set routed_growth 1.016
 set core_margin 1.08
 set macro_keepout 1.08
 set macro_channel 10.0
@@ -29,4 +32,6 @@ set place_density 0.70
 # tree come off every port budget twice, once for setup and once for hold.
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set hold_margin 4
+# Hold inside the block read 4 to 6 ps worse in flat timing than alone, so
+# the block keeps more than that for itself.
+set hold_margin 8

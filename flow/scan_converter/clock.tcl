@@ -218,7 +218,8 @@ proc add_reach_buffer {net loads point} {
 # A repeater stands on rows and off the blocks and macros. The way to the
 # load goes first along x or first along y, and the repeater takes the
 # farthest point on a row within the reach and beyond a quarter of it,
-# searched a row height at a time; with none, the
+# searched a row height at a time, then up to 12 um to either side of the
+# way; with none, the
 # repeater stands beside its driver and drives the long wire alone. The
 # floorplan's repeater bays give the vertical channel rows for them.
 set ::block_boxes {}
@@ -264,6 +265,24 @@ proc repeater_point {origin target reach} {
     set y_first [list [expr {$x0 + $sx * min($step - $along, abs($dx))}] [expr {$y0 + $sy * $along}]]
     foreach point [list $x_first $y_first] {
       if {[placeable $point]} { return $point }
+    }
+  }
+  # Off the way: up to 12 um to either side of the leg that the point
+  # stands on, as where the way runs along a block's edge into a channel
+  set um [[ord::get_db_tech] getDbUnitsPerMicron]
+  for {set step $reach} {$step >= $reach / 4} {incr step -$row} {
+    set along [expr {min($step, abs($dx))}]
+    set x_first [list [expr {$x0 + $sx * $along}] [expr {$y0 + $sy * min($step - $along, abs($dy))}] [expr {$step > abs($dx) ? "x" : "y"}]]
+    set along [expr {min($step, abs($dy))}]
+    set y_first [list [expr {$x0 + $sx * min($step - $along, abs($dx))}] [expr {$y0 + $sy * $along}] [expr {$step > abs($dy) ? "y" : "x"}]]
+    foreach entry [list $x_first $y_first] {
+      lassign $entry x y shift
+      for {set offset $um} {$offset <= 12 * $um} {incr offset $um} {
+        foreach sign {1 -1} {
+          set point [expr {$shift eq "x" ? [list [expr {$x + $sign * $offset}] $y] : [list $x [expr {$y + $sign * $offset}]]}]
+          if {[placeable $point]} { return $point }
+        }
+      }
     }
   }
   return $origin
@@ -330,6 +349,24 @@ foreach net [[ord::get_db_block] getNets] {
 foreach net $clock_nets { split_clock_net $net $reach 0 }
 global_connect
 puts "buffers added for the reach of clock nets ($clock_net_reach um): $::reach_buffers"
+
+# A tree buffer that still drives over 40 um becomes the root buffer's
+# size: a BUFx6f of the reference tree with 130 um of wire gave its loads
+# 50.5 ps at TT.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq $clock_root_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [clock_point [$iterm getInst]] }
+  }
+  if {![llength $loads] || [farthest_load [clock_point $inst] $loads] <= round(40.0 * $dbu)} continue
+  $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+  incr resized
+}
+puts "tree buffers with long nets sized up to $clock_root_buffer: $resized"
 detailed_placement
 
 

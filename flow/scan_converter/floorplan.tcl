@@ -72,7 +72,24 @@ set placements [list \
 set channel_middle [expr {$south_y + $partition_height + $horizontal_channel / 2}]
 set engine_x [grid_floor [expr {$west_x - $engine_gap - $engine_width}] $block_x_grid]
 set engine_y [grid_floor [expr {$channel_middle - $engine_height / 2}] 2.16]
+# No M7 strap may cross the engine's west or east edge: there the engine's
+# grid and the core's each put a V6 array on the strap, a few nanometres
+# apart, and the kit's cut spacing fails (38 markers at the east edge of a
+# 68.958 um engine whose edge lay 6 nm inside a strap). The engine steps
+# west on its grid until both edges lie at least 0.1 um clear of the M7
+# straps, which start every half pitch from the core's origin plus the
+# offset.
+proc in_m7_gap {x} {
+  set half [expr {$::m7_pitch / 2}]
+  set phase [expr {fmod($x - $::core_left - $::m7_offset + 100 * $half, $half)}]
+  expr {$phase >= $::m7_width + 0.1 && $phase <= $half - 0.1}
+}
+while {!([in_m7_gap $engine_x] && [in_m7_gap [expr {$engine_x + $engine_width}]])} {
+  set engine_x [expr {$engine_x - $block_x_grid}]
+  if {$engine_x < $core_left} break
+}
 if {$engine_x < $core_left} { error "a map engine of $engine_width um does not fit the west strip" }
+puts [format "map engine at x %.3f um, its edges clear of the M7 straps" $engine_x]
 lappend placements $engine $engine_x $engine_y R0
 
 # Elevation table
