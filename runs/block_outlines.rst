@@ -121,5 +121,30 @@ the blocks returned to their frozen outlines on commit e27cdd6. A fourth try
 would start from the east strip's grid under the clock buffers and a via
 pitch at the map engine's edge.
 
+Fourth attempt, commit f001040
+------------------------------
+
+The fourth attempt starts from the third's two faults.
+
+- V6 spacing at the map engine's edges. The 38 markers stood in pairs
+  117 nm apart on the M7 strap that crossed the engine's east edge, whose
+  x of 72.846 um lay 6 nm inside the strap, and on the one at its west edge:
+  where a strap crosses the edge, the engine's grid and the core's each put
+  a V6 array on it. On the frozen outlines both edges lie in gaps between
+  M7 straps. The top's floorplan now steps the engine west on its grid until
+  both edges lie at least 0.1 um clear of the straps (x = 3.456 um).
+- Static drop at the east strip. The worst VDD nodes, 1.44% to 1.48%, were
+  a row of clock leaf buffers piled at y = 184.41 um, the top row of the
+  combine's region: the tree builder had placed them outside the region,
+  and the legalizer put them back at its nearest edge. The tree cells now
+  move to the centre of their loads before they are legalized (run record
+  Top clock slew at every clock pin).
+
+With these, the top of the resized blocks routed with setup +29.8 ps and
+hold +4.6 ps in the flow's checks, 42.3 ps of clock slew at TT, and passed
+sign-off's slack, electrical and clocks checks (setup +35.9 ps, hold
++4.9 ps). The project's utilization check reads 54.34% and 59.71% on its
+blocks, which the third attempt's layouts repeat byte for byte.
+
 .. image:: block_outlines_top.png
    :alt: Routed top of fe44012 on the resized blocks
