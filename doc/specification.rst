@@ -129,36 +129,44 @@ utilization targets, so their outlines follow from the RTL:
      - utilization
      - what sets it
    * - ``plane_part``
-     - 138.78 x 113.13 um
+     - 140.994 x 113.13 um
      - 54%
      - four macro columns of 16.72 um, two 10 um channels between outer and
-       inner columns, and a datapath column sized for the logic
+       inner columns, and a datapath column sized for the routed logic
    * - ``map_engine``
-     - 66.42 x 123.66 um
+     - 68.958 x 128.52 um
      - 60%
-     - logic only, in the west strip's height
+     - logic only, sized for the routed logic in the planned 85:45 shape
 
 Utilization is the standard-cell area, tap cells included and filler and
 decap fill left out, plus the macro area, over the core area of the routed
 block. The target holds when the figure rounds to the target's whole
 percent, and a project check measures it on each block's final layout.
 Scan, the clock tree and repair add area after the floorplan: 1.6% in the
-partition and 7 to 8% in the map engine, whose hold repair adds most. The
-outlines above were sized at the floorplan, so the routed blocks stand at
-about 55% and 64%. Outlines sized for the routed area (140.994 x 113.13 um
-and 68.958 x 128.52 um) measured 54.34% and 59.71%, and both blocks passed
-sign-off with them. The top refitted to them missed setup in the first
-attempt, the slew and port buffer checks in the second and, with those
-mended, its static drop on VDD in the third (1.48% against 1.4%, run record
-Block outlines sized for the routed area), so they are not in use.
+partition and 8% in the map engine, whose hold repair adds most. Each
+block's core is sized for its routed area, the netlist's area at the
+floorplan times that growth over the target, so the placed blocks stand at
+about 53% and 56% and the routed ones at 54.34% and 59.71%. The first
+outlines were sized at the floorplan and routed at 55.14% and 64.20%; three
+attempts at the routed sizes failed at the top, on setup, on slew and port
+buffers, and on static drop and V6 spacing at the map engine's edges, and
+the fourth passed (run record Block outlines sized for the routed area).
 
 The four partitions stand in a 2 x 2 block against the south edge, the north
 row mirrored about x so that every partition's pins face the horizontal middle
-channel. The vertical channel is 12 um. The horizontal channel is what the
+channel. The vertical channel is 11.934 um, the most under 12 um on the
+partitions' grid. The horizontal channel is what the
 height leaves: 270 um less the core margins, two partitions of 113.13 um and a
 north strip of at least 32 um (the PLL's 20 um plus its 5 um keep-out on both
 sides, and 2 um to spare) gives 10.53 um. The map engine stands in the west
-strip at the channel's west end, with the input FIFO, parser and refill. The
+strip at the channel's west end, with the input FIFO, parser and refill, as
+far east as its 8 um gap to the partitions allows with both of its edges at
+least 0.1 um clear of the top's M7 straps: where a strap crosses a hardened
+block's edge, the block's grid and the core's each put a V6 array on it,
+and the kit's cut spacing fails. The vertical channel is too narrow for
+rows with taps, so it has none but two repeater bays for the clock tree,
+four rows with a tap at each end at the middle of each half of the
+channel. The
 east strip is 28.4 um wide, the most that keeps the combine and the voxel port
 flops within 30 um of the east pins. The output FIFO's register file stands in
 the north strip's east end, next to the strip. Only full-cycle paths join it
@@ -759,15 +767,32 @@ at FF in the closing run, within 30 ps). Each new cell of the tree, and of
 every repair, that stands in a placement region's box joins that region
 before it is legalized, so that it stays beside its sinks.
 
-On the closing run's routed top, sign-off measured 45.0 ps of slew at TT
-at the register pins (limit 60 ps), and the port registers within 22.2 ps
-(SS) and 30.1 ps (FF) of the mean arrival (limit 44.45 ps). The project's
-target is 50 ps at TT at every pin of the tree, 10 ps inside sign-off's
-60 ps at the register pins; a project check measures it on each level's
-final layout at SS, TT and FF and in every mode. The blocks meet it (36.9
-and 36.0 ps); the top does not: its tree builder aims its slew at register
-pins, and long tree wires leave up to 107.8 ps at buffer inputs (the
-README's status and the pending list).
+The tree builder bounds its leaf clusters but not the nets above them, and
+it legalizes its own buffers, which the east strip's regions and the
+channel mouth's blockage keep out. Three steps after it build the top's
+tree to the slew target:
+
+- From the leaves up, each tree buffer and clock gate moves to the centre
+  of its loads where that shortens its net's reach by more than 15 um, and a
+  buffer joins the region that the centre stands in. A cell behind the
+  clock mux or a port moves only where the longer of its input and output
+  nets gets shorter; one behind another tree cell only where its input net
+  then reaches no farther than before or than 55 um.
+- A net of buffers and gates that still reaches more than 65 um, or 40 um
+  behind a clock gate, is split: its loads are grouped around the farthest
+  one, and each group gets a BUFx12f at its median or a repeater on the way
+  to it, on the nearest row within the reach, so that every load of the net
+  gets one new buffer.
+- A tree buffer that still drives more than 40 um is sized up to BUFx12f.
+
+On the routed top of commit f001040 the project's check read 42.3 ps at TT
+at the worst clock pin, none of 5,754 pins over 50 ps, in the flow's run;
+sign-off's partial run on it read 34.0 ps at the register pins and the
+port registers within 30.8 ps (SS) of the mean arrival (limit 44.45 ps).
+The project's target is 50 ps at TT at every pin of the tree, 10 ps inside
+sign-off's 60 ps at the register pins; a project check measures it on each
+level's final layout at SS, TT and FF and in every mode, and fails at TT.
+The blocks' own trees read 36.9 and 36.0 ps (closing run of e27cdd6).
 
 Resets
 ------
