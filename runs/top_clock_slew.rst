@@ -144,3 +144,10 @@ on its own output folder (10 min 48 s, four jobs):
    PASS  clocks       27 of 27 items passed, 647 s
            slew/func/TT 33.977 ps (at most 60); 0 of 4481 pins over
            port_skew/func/SS/clk_core 0.030826 ns (at most 0.04445)
+
+A whole sign-off run of the top on layout 10 (commit 2e7a0e3, frozen block
+outlines, eight jobs) passed every check that it reached, slack, clocks,
+electrical, power, static drop (VDD 1.162% at the elevation table, VSS
+1.206% at a fabric clock buffer) and the mutants among them, and was
+stopped during DRC, so that the closing run of the merged design could
+have the machine alone. It is not a sign-off of that layout.
