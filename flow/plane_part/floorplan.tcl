@@ -33,6 +33,40 @@ set core_height [expr {ceil(($column_height + 3.0) / $row_height) * $row_height}
 set needed_area [expr {[design_area] * $routed_growth / $target_utilization}]
 set core_width [expr {ceil($needed_area / $core_height / $site_width) * $site_width}]
 set core_left $core_margin
+
+# SRAM pins clear of the M5 straps
+# Each SRAM's signal pins stand on its pin edge and its M4 supply pins begin
+# 48 nm inside it. Where an M5 strap crosses the supply pins within 0.1 um
+# of that edge, its VIA45 lands beside the signal wires' ends: with a strap
+# over an east bank's pin edge, 10 pads stood 30 nm from wire ends, against
+# the kit's 40 nm (M4.S.2). The west columns stand at fixed places from the
+# core's edge, but the east columns follow its width, so the core grows a
+# site at a time until no strap over an east column's supply pins begins
+# within 0.1 um of the pin edge. The strap centres lie at the offset from
+# the core's edge and every pitch, VSS one width and spacing east of VDD.
+proc east_pins_clear {core_width} {
+  set core_right [expr {$::core_left + $core_width}]
+  set outer [expr {$core_right - $::bank_width}]
+  set inner [expr {$outer - $::macro_channel - $::bank_width}]
+  foreach edge [list $outer $inner] {
+    set first [expr {int(floor(($edge - $::core_left - $::m5_offset) / $::m5_pitch)) - 1}]
+    for {set k $first} {$k <= $first + 2} {incr k} {
+      foreach shift [list 0.0 [expr {$::m5_width + $::m5_spacing}]] {
+        set centre [expr {$::core_left + $::m5_offset + $k * $::m5_pitch + $shift}]
+        set a [expr {$centre - $::m5_width / 2}]
+        set b [expr {$centre + $::m5_width / 2}]
+        if {$b > $edge + 0.048 && $a < $edge + 0.1} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+set grown 0
+while {![east_pins_clear $core_width]} {
+  set core_width [expr {$core_width + $site_width}]
+  incr grown
+}
+puts [format "core width %.3f um, grown by %d sites to keep the east SRAMs' pins clear of the M5 straps" $core_width $grown]
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $top_power_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.216 -pitch 2.688 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.352 -pitch 9.6 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

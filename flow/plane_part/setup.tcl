@@ -15,6 +15,11 @@ set pin_edge top
 
 # Power grid
 set top_power_layer M6
+# Vertical M5 straps, VDD and VSS in pairs, from the core's west edge
+set m5_width 0.12
+set m5_spacing 0.216
+set m5_pitch 2.688
+set m5_offset 1.2
 
 # Routing
 set signal_layers M2-M6
