@@ -366,10 +366,10 @@ sources.VSS = [
   ["M9", 389.080, 240.000],
 ]
 sources.VDDPLL = [
-  ["M9", 239.040, 259.970],
+  ["M9", 238.608, 259.970],
 ]
 sources.VSSPLL = [
-  ["M9", 227.040, 264.970],
+  ["M9", 226.608, 264.970],
 ]
 
 [[inserted]]
