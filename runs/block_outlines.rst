@@ -146,5 +146,41 @@ sign-off's slack, electrical and clocks checks (setup +35.9 ps, hold
 +4.9 ps). The project's utilization check reads 54.34% and 59.71% on its
 blocks, which the third attempt's layouts repeat byte for byte.
 
+Closing run of ff82157
+----------------------
+
+``make signoff`` on a fresh clone of commit ff82157, the fourth attempt
+with the top's new clock tree, eight threads, 73 min 30 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS plane_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS map_engine: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        63 of 63 items passed, 232 s
+   PASS  ir           4 of 4 items passed, 1054 s
+   FAIL  drc          3 of 4 items passed, 2358 s
+           fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm' at (357.36, 45.29) in scan_converter ...
+   SIGNOFF FAIL scan_converter (not signed off): 27 passed; failed: drc; ...
+   utilization plane_part: 54.34% of the core, target 54% PASS
+   utilization map_engine: 59.71% of the core, target 60% PASS
+   clock slew scan_converter typical func: worst 42.3 ps at clkbuf_reach_11/A, 0 of 5754 pins over 50 ps: PASS
+   every other project check: PASS
+
+The top's setup read +35.9 ps and hold +4.9 ps, its static drop 1.22% on
+VDD at the elevation table and 1.03% on VSS at ``u_plane0``. The blocks
+read setup +13.6 ps and +2.5 ps, hold +6.0 ps and +5.3 ps. The V6 faults
+of the third attempt were gone; the 10 M4 markers are the third attempt's
+too, and lie inside the partition ``u_plane1``, at its east outer bank's
+pin edge. There an M5 strap of the partition's grid crossed the bank's
+first 0.1 um, and its VIA45 on the bank's M4 supply pin stood 30 nm from
+the ends of the signal wires at the bank's pins, against the kit's 40 nm.
+The router keeps the layer's 24 nm spacing only. The block's own sign-off
+checks a fifth of its windows and had not drawn that one; the top's draw
+had. On the frozen outline the strap pattern cleared every pin edge.
+
+The partition's core now grows a site at a time until no M5 strap over an
+east column's supply pins begins within 0.1 um of its pin edge (commit
+bf4ce38): eight sites, a 141.426 um outline and 54.16% routed.
+
 .. image:: block_outlines_top.png
    :alt: Routed top of fe44012 on the resized blocks
