@@ -129,7 +129,7 @@ utilization targets, so their outlines follow from the RTL:
      - utilization
      - what sets it
    * - ``plane_part``
-     - 140.994 x 113.13 um
+     - 141.426 x 113.13 um
      - 54%
      - four macro columns of 16.72 um, two 10 um channels between outer and
        inner columns, and a datapath column sized for the routed logic
@@ -146,7 +146,11 @@ Scan, the clock tree and repair add area after the floorplan: 1.6% in the
 partition and 8% in the map engine, whose hold repair adds most. Each
 block's core is sized for its routed area, the netlist's area at the
 floorplan times that growth over the target, so the placed blocks stand at
-about 53% and 56% and the routed ones at 54.34% and 59.71%. The first
+about 53% and 56% and the routed ones at 54.16% and 59.71%. The
+partition's core then grows a site at a time until no M5 strap over its
+east SRAM columns' supply pins begins within 0.1 um of their pin edge,
+where the strap's VIA45 would stand beside the signal wires' ends closer
+than the kit's M4 spacing; that took eight sites. The first
 outlines were sized at the floorplan and routed at 55.14% and 64.20%; three
 attempts at the routed sizes failed at the top, on setup, on slew and port
 buffers, and on static drop and V6 spacing at the map engine's edges, and
