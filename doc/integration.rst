@@ -12,8 +12,10 @@ These notes give what a chip team needs to place, power, clock, constrain and
 test it. The ports and what is seen at them are defined in the interface
 document, and the function in the specification.
 
-The block is not signed off. Its open items are listed in the README
-(Status), the static drop of the top among them (IR drop below).
+The block is signed off: in the closing run of release 1.1 (commit
+8911c61, run record release_1_1) every level gave SIGNOFF PASS and every
+project check passed. What stays open, surviving mutants of the tests, is
+listed in the README.
 
 Hand-off views
 --------------
@@ -98,7 +100,7 @@ is the reference.
      - ``s_axis_aclk``, ``s_axis_aresetn``, ``s_axis_tdata[63:0]``,
        ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
      - M4
-     - y = 185.3 to 213.0
+     - y = 188.0 to 215.8
    * - east
      - ``vox_clk``
      - M4
@@ -107,11 +109,11 @@ is the reference.
      - ``vox_data[7:0]``, ``vox_valid``, ``vox_ready``, ``vox_row_end``,
        ``vox_vol_end``, ``vox_row_y[7:0]``, ``vox_row_z[7:0]``
      - M4
-     - y = 127.7 to 134.0
+     - y = 122.8 to 133.3
    * - north
      - ``ref_clk``, ``pll_locked``
      - M5
-     - x = 195.5 to 195.6
+     - x = 192.4 to 192.5
    * - south
      - ``scan_in[3:0]``
      - M5
@@ -119,16 +121,16 @@ is the reference.
    * - south
      - ``scan_en``
      - M5
-     - x = 36.0
+     - x = 42.1
    * - south
      - ``scan_mode``, ``rst_n``, ``status_error``, ``pll_bypass``,
        ``scan_in[5:4]``, ``scan_out[5:0]``
      - M5
-     - x = 75.1 to 77.6
+     - x = 69.7 to 71.1
    * - south
      - ``scan_in[13:6]``, ``scan_out[13:6]``
      - M5
-     - x = 225.7 to 236.0
+     - x = 222.8 to 232.7
 
 Supplies
 --------
@@ -151,7 +153,7 @@ feed points in the LEF.
 
 The PLL has its own 0.7 V pair, ``VDDPLL`` and ``VSSPLL``, for 3 mA. Each has
 one feed point on the PLL's own M7 to M9 stack over the macro: ``VDDPLL`` at
-(241.632, 259.970) um and ``VSSPLL`` at (229.632, 264.970) um. The pair must
+(238.608, 259.970) um and ``VSSPLL`` at (226.608, 264.970) um. The pair must
 come from dedicated bumps and must never be joined to ``VDD`` or ``VSS``.
 
 IR drop
@@ -163,7 +165,7 @@ the levels add. Sign-off adds each block's own power from the block's run at
 its instance in the top, so the top's figure at a partition already carries
 the partition's current through the top's grid.
 
-.. list-table:: Static drop, closing run (commit e27cdd6)
+.. list-table:: Static drop, closing run (commit 8911c61)
    :header-rows: 1
 
    * - level
@@ -172,11 +174,11 @@ the partition's current through the top's grid.
      - limit
    * - ``scan_converter``
      - ``VDD``
-     - 1.24% (8.7 mV), at a clock buffer in the east strip
+     - 1.23% (8.6 mV), at the elevation table
      - 1.4%
    * - ``scan_converter``
      - ``VSS``
-     - 1.14% (8.0 mV), at ``u_plane1``
+     - 0.94% (6.6 mV), at ``u_plane0``
      - 1.4%
    * - ``scan_converter``
      - ``VDDPLL``
@@ -192,11 +194,11 @@ the partition's current through the top's grid.
      - 0.6%
    * - ``map_engine``
      - ``VDD``, ``VSS``
-     - 0.24%, 0.30%
+     - 0.26%, 0.27%
      - 0.6%
    * - sum, top and partition
      - ``VDD``, ``VSS``
-     - 1.69%, 1.58%
+     - 1.68%, 1.39%
      - 2%
    * - sum, PLL pair
      - ``VDDPLL``, ``VSSPLL``
@@ -204,8 +206,8 @@ the partition's current through the top's grid.
      - 2%
 
 All figures are sign-off's own, from the closing run (run record
-release_1_0), with each block's power from its own run added at its
-instance in the top. The top's worst ``VDD`` point is in the east strip,
+release_1_1), with each block's power from its own run added at its
+instance in the top. The top's worst ``VDD`` point is at the elevation table,
 not at a partition; its drop at the partitions is lower, so the sum with
 the partition's own drop is an upper bound. The grid solver's split of the
 top's drop at the partitions, before and after the dense M7 and the moved
@@ -218,7 +220,7 @@ Clocks
 
 The clock root sits at the PLL against the north edge, above the vertical
 channel between the partitions. The PLL (``u_pll``, 28 x 20 um at x =
-216.432 um, y = 248.670 um) faces its pins south to the glitch-free clock
+213.408 um, y = 248.670 um) faces its pins south to the glitch-free clock
 switch (``u_clock_switch``) and the static mux after it (``u_clock_mux``),
 which stand in a placement region just south of the PLL's keep-out. The mux
 output is the root of the core tree, built with SLVT buffers on M4 to M7 to
@@ -250,12 +252,12 @@ has its own tree inside.
 The PLL's Liberty has no arc through ``clk_out``, so the constraints create
 ``clk_pll`` on that pin, and the core clock and its latency count from
 there. In bypass and shift they count from ``ref_clk``. In the flat run of
-the closing run on commit e27cdd6 (run record release_1_0) the core clock
-reached the top's registers 337.2 to 466.3 ps after the PLL output at SS and
-218.0 to 311.9 ps at FF, and the blocks' registers 324.3 to 403.6 ps and
-211.4 to 263.0 ps. On the same layout ``vox_clk`` arrived 438.3 ps (late)
-after it at SS and 297.8 ps at FF. ``vox_clk`` leaves within 9.6 ps of the
-voxel port flops' clock at SS and 7.3 ps at FF, against the 30 ps that the
+the closing run on commit 8911c61 (run record release_1_1) the core clock
+reached the top's registers 356.2 to 504.9 ps after the PLL output at SS and
+227.8 to 323.5 ps at FF, and the blocks' registers 347.1 to 456.1 ps and
+222.6 to 291.1 ps. On the same layout ``vox_clk`` arrived 447.3 ps (late)
+after it at SS and 280.7 ps at FF. ``vox_clk`` leaves within 5.1 ps of the
+voxel port flops' clock at SS and 2.3 ps at FF, against the 30 ps that the
 requirements allow.
 
 Port budgets
@@ -426,7 +428,7 @@ With ``scan_mode`` high the reset synchronizers are bypassed, so both resets
 act directly on the logic and must be held released while patterns run. The
 flops have only an inverted output, so a chain's output is the complement of
 its input where the polarity below says inverted. The lengths come from the
-scan flush of the closing run on commit e27cdd6, which shifted a pattern
+scan flush of the closing run on commit 8911c61, which shifted a pattern
 through every chain. The longest chain takes 3,936 shift cycles, 39.4 us at
 100 MHz.
 
@@ -504,11 +506,11 @@ top the other 80% (711.2 ps). In shift every block port keeps 60% of the
 worst path through each group of block ports in the flat run, where the top's
 and the blocks' netlists are timed together with the parasitics of both
 levels. The table is generated from the flat timing logs of the closing run
-on commit e27cdd6 (run record release_1_0). Functional groups come
+on commit 8911c61 (run record release_1_1). Functional groups come
 from the ``func`` mode and the scan ports from ``shift``. Where the four
 partitions differ, the worst is given.
 
-.. Generated by scripts/budget_table.py from the flat timing logs of make signoff on commit e27cdd6 (run record release_1_0).
+.. Generated by scripts/budget_table.py from the flat timing logs of make signoff on commit 8911c61 (run record release_1_1).
 
 .. list-table::
    :header-rows: 1
@@ -523,122 +525,122 @@ partitions differ, the worst is given.
    * - ``map_engine`` ``cfg_*``
      - in
      - 711.2
-     - 347.7
-     - 193.9
-     - 598.6
-     - 90.8
+     - 308.3
+     - 171.4
+     - 596.6
+     - 78.6
    * - ``map_engine`` ``cfg_*``
      - out
      - 711.2
-     - 603.6
-     - 132.3
-     - 723.2
-     - 61.6
+     - 511.9
+     - 220.4
+     - 691.2
+     - 91.4
    * - ``map_engine`` ``credit_*``
      - in
      - 711.2
-     - 157.2
-     - 499.2
-     - 485.5
-     - 276.2
+     - 160.1
+     - 492.4
+     - 511.5
+     - 251.9
    * - ``map_engine`` ``fill_*``
      - in
      - 711.2
-     - 394.3
-     - 302.6
-     - 638.4
-     - 137.6
+     - 396.5
+     - 305.2
+     - 645.1
+     - 133.9
    * - ``map_engine`` ``fill_*``
      - out
      - 711.2
-     - 305.8
-     - 193.1
-     - 583.9
-     - 89.8
+     - 309.5
+     - 138.4
+     - 583.6
+     - 69.5
    * - ``map_engine`` ``ring_*``
      - in
      - 711.2
-     - 393.9
-     - 195.9
-     - 637.3
-     - 89.8
+     - 431.4
+     - 188.1
+     - 647.7
+     - 84.4
    * - ``map_engine`` ``ring_*``
      - out
      - 711.2
-     - 509.2
-     - 100.0
-     - 695.4
-     - 49.4
+     - 598.8
+     - 127.6
+     - 729.1
+     - 58.9
    * - ``map_engine`` ``rst_n``
      - in
      - 711.2
-     - 397.7
-     - 310.0
-     - 610.5
-     - 158.9
+     - 204.9
+     - 482.5
+     - 525.5
+     - 235.6
    * - ``map_engine`` ``scan_in`` (shift)
      - in
      - 4,000
-     - 5,677.5
-     - 98.2
-     - 5,818.6
-     - 39.9
+     - 5,647.2
+     - 141.0
+     - 5,795.5
+     - 67.3
    * - ``map_engine`` ``scan_out`` (shift)
      - out
      - 4,000
-     - 5,674.1
-     - 193.6
-     - 5,813.1
-     - 89.9
+     - 5,725.7
+     - 132.7
+     - 5,843.2
+     - 61.8
    * - ``map_engine`` ``win_*``
      - out
      - 711.2
-     - 163.9
-     - 124.4
-     - 511.5
-     - 59.6
+     - 70.8
+     - 110.0
+     - 459.8
+     - 49.5
    * - ``plane_part`` ``fill_*``
      - in
      - 711.2
-     - 240.4
-     - 172.6
-     - 561.3
-     - 77.4
+     - 298.4
+     - 134.5
+     - 597.2
+     - 51.2
    * - ``plane_part`` ``psum_*``
      - out
      - 711.2
-     - 250.5
-     - 86.4
-     - 577.7
-     - 33.5
+     - 147.2
+     - 85.9
+     - 493.5
+     - 37.4
    * - ``plane_part`` ``rst_n``
      - in
      - 711.2
-     - 195.2
-     - 357.7
-     - 478.9
-     - 201.9
+     - 385.4
+     - 221.6
+     - 593.8
+     - 115.4
    * - ``plane_part`` ``scan_in`` (shift)
      - in
      - 4,000
-     - 5,664.6
-     - 67.3
-     - 5,797.3
-     - 28.6
+     - 5,619.0
+     - 130.6
+     - 5,788.2
+     - 59.8
    * - ``plane_part`` ``scan_out`` (shift)
      - out
      - 4,000
-     - 5,727.9
-     - 111.3
-     - 5,830.0
-     - 71.2
+     - 5,643.9
+     - 164.4
+     - 5,788.7
+     - 88.4
    * - ``plane_part`` ``win_*``
      - in
      - 711.2
-     - 163.9
-     - 124.4
-     - 511.5
-     - 59.6
+     - 182.7
+     - 110.0
+     - 525.4
+     - 49.5
 
 Estimates to replace
 --------------------

@@ -60,7 +60,8 @@ Levels and sizes
 The cell counts in the table are the requirements' estimates. The design
 as built is smaller, and its planned size is now the one below, counted on
 the netlists and layouts of the current flow (standard cells, without tap
-and filler cells; the SRAMs, the PLL and the blocks apart).
+and filler cells; the SRAMs, the PLL and the blocks apart), from the
+closing run of release 1.1 on commit 8911c61.
 
 .. list-table::
    :header-rows: 1
@@ -71,20 +72,20 @@ and filler cells; the SRAMs, the PLL and the blocks apart).
      - routed
    * - ``plane_part``, each of four
      - 11,032
-     - 11,851
-     - 12,463
+     - 11,878
+     - 12,611
    * - ``map_engine``
      - 23,027
-     - 24,492
-     - 25,862
+     - 24,493
+     - 26,394
    * - top
-     - 13,271
-     - 15,530
-     - 18,584
+     - 13,284
+     - 15,672
+     - 18,711
    * - all
-     - 80,426
-     - 87,426
-     - 94,298
+     - 80,439
+     - 87,677
+     - 95,549
 
 ``RANGE_LANES`` is 4, the top of its range, since that is the planned size
 and the one that gives a voxel per cycle. The partition is about half its
@@ -757,17 +758,18 @@ tree builder balances the register, clock gate, SRAM and block clock pins
 below it with SLVT buffers from BUFx4 to BUFx12f, to a skew target of
 30 ps. Each block is a sink at its ``clk`` pin, whose view already holds
 the block's own tree, so the top clocks the blocks earlier than its own
-registers by about their insertion delay (``u_map/clk`` at 204 ps and the
-partitions' ``clk`` at 251 ps at SS, against 407 ps at the voxel port's
-flops, placement estimates of the closing run's tree stage; on the routed
-layout sign-off put the mean register arrival at 405 ps at SS). The reference clock reaches the mux from
+registers by about their insertion delay (in the flat run of release 1.1,
+``u_map/clk`` at 252.5 ps and the partitions' ``clk`` at 325.5 to
+327.6 ps after the PLL output at SS, late, against 356.2 to 504.9 ps at the
+top's registers; sign-off put the mean register arrival at 422.9 ps at SS).
+The reference clock reaches the mux from
 ``ref_clk`` on the north edge, and the fabric clock has its own tree from
 ``s_axis_aclk`` in the west strip.
 
 The forwarded clock leaves from a twin of the leaf buffer that clocks the
 voxel port flops, fed from the same net and placed beside it, so that
-``vox_clk`` follows their arrival at every corner (9.5 ps at SS and 7.2 ps
-at FF in the closing run, within 30 ps). Each new cell of the tree, and of
+``vox_clk`` follows their arrival at every corner (5.1 ps at SS and 2.3 ps
+at FF in the closing run of release 1.1, within 30 ps). Each new cell of the tree, and of
 every repair, that stands in a placement region's box joins that region
 before it is legalized, so that it stays beside its sinks.
 
@@ -789,14 +791,15 @@ tree to the slew target:
   gets one new buffer.
 - A tree buffer that still drives more than 40 um is sized up to BUFx12f.
 
-On the routed top of commit f001040 the project's check read 42.3 ps at TT
-at the worst clock pin, none of 5,754 pins over 50 ps, in the flow's run;
-sign-off's partial run on it read 34.0 ps at the register pins and the
-port registers within 30.8 ps (SS) of the mean arrival (limit 44.45 ps).
-The project's target is 50 ps at TT at every pin of the tree, 10 ps inside
-sign-off's 60 ps at the register pins; a project check measures it on each
-level's final layout at SS, TT and FF and in every mode, and fails at TT.
-The blocks' own trees read 36.9 and 36.0 ps (closing run of e27cdd6).
+In the closing run of release 1.1 (commit 8911c61) the project's check
+read 45.7 ps at TT at the top's worst clock pin, none of 6,014 pins over
+50 ps, and 44.8 and 45.1 ps in the partition and the map engine. Sign-off
+read 27.8 ps at the top's register pins (limit 60 ps) and the port
+registers within 6.9 ps (SS) and 8.4 ps (FF) of the mean arrival (limit
+44.45 ps). The project's target is 50 ps at TT at every pin of the tree,
+10 ps inside sign-off's 60 ps at the register pins; a project check
+measures it on each level's final layout at SS, TT and FF and in every
+mode, and fails at TT.
 
 Resets
 ------

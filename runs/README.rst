@@ -364,3 +364,42 @@ this file explain the runs that decided something.
      - 1
      - 0
      - not recorded
+   * - ``top_clock_slew``, layout 10
+     - ``scan_converter``, tree cells moved to their loads, long nets split,
+       repeater bays (commit 2e7a0e3)
+     - detailed route, ECO, swaps, views, GDS
+     - 10.4
+     - not recorded
+     - 5.5
+     - not recorded
+     - sign-off stopped during DRC
+     - not recorded
+   * - ``top_clock_slew``, layout 12
+     - every level, blocks sized for their routed area, the top's tree as
+       in layout 10 with repeaters off the way and long-net buffers sized up
+       (commit f001040)
+     - detailed route, ECO, swaps, views, GDS
+     - 29.8 (sign-off 35.9)
+     - not recorded
+     - 4.6 (sign-off 4.9)
+     - not recorded
+     - see the closing run of ff82157
+     - blocks 54.34% and 59.71%
+   * - ``block_outlines``, closing run of ff82157
+     - every level from a clean checkout
+     - ``make signoff``
+     - sign-off: top 35.9, blocks 13.6 and 2.5
+     - 0
+     - sign-off: top 4.9, blocks 6.0 and 5.3
+     - not recorded
+     - top: 10 M4 spacing markers inside a partition
+     - blocks 54.34% and 59.71%
+   * - ``release_1_1``, closing run
+     - every level from a clean checkout, commit 8911c61
+     - ``make signoff``, status 0
+     - sign-off: top 32.4, blocks 6.5 and 2.5
+     - 0
+     - sign-off: top 5.0, blocks 9.3 and 5.3
+     - not recorded
+     - 0
+     - blocks 54.16% and 59.71%

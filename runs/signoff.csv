@@ -1,44 +1,44 @@
 name,figure,value
 map_engine,bench_steady_voxels_per_cycle,1
 map_engine,bench_voxels_per_cycle,0.964539
-map_engine,cell_area_um2,4972.96
-map_engine,core_area_um2,7807.59
-map_engine,die_area_um2,8213.5
+map_engine,cell_area_um2,4999.15
+map_engine,core_area_um2,8440.6
+map_engine,die_area_um2,8862.48
 map_engine,excepted_endpoints,0
 map_engine,exceptions,1
-map_engine,hold_slack_ns,0.003863
+map_engine,hold_slack_ns,0.005339
 map_engine,period_ns,0.889
-map_engine,power_mw,7.6474
-map_engine,setup_slack_ns,0.003533
+map_engine,power_mw,7.62111
+map_engine,setup_slack_ns,0.002475
 map_engine,synth_cells,23027
 map_engine,timed_endpoints,32388
-map_engine,wire_length_um,125554
+map_engine,wire_length_um,124671
 plane_part,bench_steady_voxels_per_cycle,1
 plane_part,bench_voxels_per_cycle,0.964539
-plane_part,cell_area_um2,1978.49
-plane_part,core_area_um2,15160.7
-plane_part,die_area_um2,15700.2
+plane_part,cell_area_um2,1988.74
+plane_part,core_area_um2,15454.3
+plane_part,die_area_um2,15999.5
 plane_part,excepted_endpoints,0
 plane_part,exceptions,1
-plane_part,hold_slack_ns,0.005622
+plane_part,hold_slack_ns,0.009287
 plane_part,period_ns,0.889
-plane_part,power_mw,66.3878
-plane_part,setup_slack_ns,0.017316
+plane_part,power_mw,66.4869
+plane_part,setup_slack_ns,0.006464
 plane_part,synth_cells,11032
 plane_part,timed_endpoints,10694
-plane_part,wire_length_um,99204.1
+plane_part,wire_length_um,99301.5
 scan_converter,bench_steady_voxels_per_cycle,1
 scan_converter,bench_voxels_per_cycle,0.964539
-scan_converter,cell_area_um2,3209.5
+scan_converter,cell_area_um2,3136.09
 scan_converter,core_area_um2,107897
 scan_converter,die_area_um2,109350
 scan_converter,excepted_endpoints,1033
 scan_converter,exceptions,23
-scan_converter,hold_slack_ns,0.001235
+scan_converter,hold_slack_ns,0.004965
 scan_converter,max_delays_ns,14.889
 scan_converter,period_ns,8
-scan_converter,power_mw,288.807
-scan_converter,setup_slack_ns,0.01374
-scan_converter,synth_cells,13271
+scan_converter,power_mw,289.266
+scan_converter,setup_slack_ns,0.032394
+scan_converter,synth_cells,13284
 scan_converter,timed_endpoints,29707
-scan_converter,wire_length_um,239998
+scan_converter,wire_length_um,243694
