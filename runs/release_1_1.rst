@@ -116,6 +116,20 @@ partitions' registers 381.6 to 456.1 ps and 241.4 to 291.1 ps, and the map
 engine's 347.1 to 429.0 ps and 222.6 to 272.7 ps. ``vox_clk`` arrived
 447.3 ps (late) after the PLL output at SS and 280.7 ps at FF.
 
-Not run in this closing run: ``make mutant-proofs`` (outside ``make
-signoff``; its map engine mutant 3 gives no answer, listed in
-signoff/pending) and the hand-off target, which is recorded below.
+Not run in this closing run: ``make mutant-proofs``, which stands outside
+``make signoff`` and whose map engine mutant 3 gives no answer (listed in
+signoff/pending).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_AS_BUILT=1`` on the closing run's checkout and build
+(1 min 8 s) collected the views and read each back:
+
+.. code-block:: text
+
+   handoff gds PASS
+   manifest build/handoff/manifest.csv: 40 files, commit 8911c6197c6f (dirty), plane_part current, map_engine current, scan_converter current
+
+The checkout counts as dirty only because the closing run had rewritten
+runs/signoff.csv, its record, which the next commit holds.

@@ -88,7 +88,7 @@ and sizes).
 | scan chains | every chain shifts through, none ends on a synchronizer's first stage | 14 chains at the top, 21,499 scan flops | `make scan-flush`, closing run; sign-off crossings |
 | line and branch coverage | 90% | `plane_part` 100% and 100%; `map_engine` 99.5% and 99.4%; top 97.6% and 96.7% | closing run |
 | mutants | 85% overall, 70% in control | `plane_part` 100% and 95%; `map_engine` 93.3% and 100%; top 96.7% and 85%; six survivors listed as weaknesses, one as proved equivalent | closing run, `tb/README.rst`, `signoff/pending` |
-| hand-off views | every view present and read back | see `runs/release_1_1.rst` | closing run's checkout |
+| hand-off views | every view present and read back | 40 files, `make handoff` passes | closing run's checkout |
 
 All figures in the table come from the closing run on commit 8911c61
 (`runs/release_1_1.rst`). Timing figures rest on the SRAMs' typical-only
