@@ -133,3 +133,21 @@ Hand-off
 
 The checkout counts as dirty only because the closing run had rewritten
 runs/signoff.csv, its record, which the next commit holds.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml -j 8 --release`` on each level, on the
+closing run's checkout and build, each with its own output folder, in turn
+(runs/excerpts/\*_release.txt):
+
+.. code-block:: text
+
+   plane_part 602 s: SIGNOFF PASS plane_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   map_engine 983 s: SIGNOFF PASS map_engine: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   scan_converter 2068 s: SIGNOFF PASS scan_converter: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Each compared its figures with the record that the closing run wrote, and
+the record check passed at every level. The release bars judge sign-off's
+own items; the surviving mutants listed in signoff/pending under keys of
+their own stand outside them.

@@ -21,7 +21,9 @@ run: `make signoff` on a fresh clone with an empty `build/`, eight threads,
 76 min 54 s (run record `runs/release_1_1.rst`). In that one run every
 level gave SIGNOFF PASS, `plane_part`, `map_engine` and `scan_converter`,
 and every project check passed, so `make signoff` ended with status 0. The
-design is signed off at every level. Six surviving mutants stay listed in
+release runs (`signoff run --release` on each level, same checkout and
+build) gave SIGNOFF PASS at all three levels as well. The design is signed
+off at every level. Six surviving mutants stay listed in
 `signoff/pending` as weaknesses of the tests: sign-off's mutant checks pass
 with them, but none has a killing test.
 
@@ -70,9 +72,9 @@ and sizes).
 | throughput, sustained workload | at least 0.9375 voxels per cycle | 0.9645 | bench run `test=workload`, closing run |
 | throughput, `vox_ready` high, no refill | exactly 1 | 1.000 | bench run `test=steady`, closing run |
 | issue to combine latency | at most 13 cycles, equal in all partitions | 11, RTL assertion on every run | bench, closing run |
-| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +6.5 ps, hold +9.3 ps | closing run, `runs/excerpts/plane_part_signoff.txt` |
-| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +2.5 ps, hold +5.3 ps | closing run, `runs/excerpts/map_engine_signoff.txt` |
-| `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | closing run, `runs/excerpts/scan_converter_signoff.txt` |
+| `plane_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +6.5 ps, hold +9.3 ps; also under the release bars | closing run and release run, `runs/excerpts/plane_part_signoff.txt` |
+| `map_engine` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +2.5 ps, hold +5.3 ps; also under the release bars | closing run and release run, `runs/excerpts/map_engine_signoff.txt` |
+| `scan_converter` sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), also under the release bars (29 passed) | closing run and release run, `runs/excerpts/scan_converter_release.txt` |
 | top timing at SS and FF, every mode | no negative slack | setup +32.4 ps, hold +5.0 ps | closing run |
 | static IR drop, top | 1.4% a rail | 1.23% on VDD at the elevation table, 0.94% on VSS at `u_plane0` | closing run |
 | static IR drop, top plus worst block | 2% a rail | at most 1.68% on VDD and 1.39% on VSS | the figures above and the partition's 0.45% and 0.44% |
