@@ -151,3 +151,9 @@ Each compared its figures with the record that the closing run wrote, and
 the record check passed at every level. The release bars judge sign-off's
 own items; the surviving mutants listed in signoff/pending under keys of
 their own stand outside them.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 1dbee20 with an empty ``HOME``:
+9 passed, 0 failed, 18 min 56 s.
