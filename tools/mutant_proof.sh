@@ -37,13 +37,18 @@ gatesyn tools/mutant_synth.tcl "$top" "$work/in" "${mutant_files[@]}" > "$work/s
 
 # Job
 # A clocked unit is compared after rst_n has been held low for RESET_CYCLES
-# edges, with scan_en at 0.
+# edges of CLOCKS (clk), with CONSTANTS (scan_en at 0) held. Several clocks
+# take control_rule off, as the checker asks.
 clocked=
 if [ -n "${RESET_CYCLES:-}" ]; then
-  clocked="clock: ['clk']
+  clock_list=$(printf "'%s', " ${CLOCKS:-clk})
+  clocked="clock: [${clock_list%, }]
 reset: {rst_n: 0}
 reset_cycles: $RESET_CYCLES
-constants: {scan_en: 0}"
+constants: {${CONSTANTS:-scan_en: 0}}"
+  if [ $(wc -w <<< "${CLOCKS:-clk}") -gt 1 ]; then
+    clocked+=$'\ncontrol_rule: off'
+  fi
 fi
 library_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
