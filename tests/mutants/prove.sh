@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence proofs of the map engine's surviving mutants
+# Equivalence proofs of surviving mutants
 set -u
 cd "$(dirname "$0")/../.."
 failed=0
@@ -43,5 +43,49 @@ check map_engine_21_sign 1 window_generator rtl/window_generator.sv
 map_engine_files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/map_engine.json"))["files"]))')
 RESET_CYCLES=3 check map_engine_3 0 map_engine_refill \
   $map_engine_files rtl/refill_control.sv tests/mutants/map_engine_refill.sv
+
+# Clock switch reset
+# The top's mutant 99 keeps pll_seen shifting in the reference-side reset.
+# The equivalence checker holds rst_n only at the start and leaves it free
+# after, so it must find the difference that rst_n pulses under three
+# reference edges give.
+CLOCKS="clk_ref clk_pll" RESET_CYCLES=8 CONSTANTS="scan_mode: 0" check pll_seen 1 clock_switch_reset \
+  rtl/clock_gate.sv rtl/reset_sync.sv rtl/clock_switch.sv tests/mutants/clock_switch_reset.sv
+
+# formal NAME TASK EXPECTED MODULE FILE [FILES..]: runs TASK of NAME.sby on
+# MODULE of FILE and its copy patched with NAME.patch, renamed MODULE_mutant,
+# where EXPECTED is 0 for a proof and 2 for a counterexample
+formal() {
+  local name=$1 task=$2 expected=$3 module=$4 file=$5
+  shift 5
+  local work
+  work=$(realpath -m "build/mutant_proofs/$name/formal_$task")
+  rm -rf "$work"
+  mkdir -p "$work/mutant"
+  cp "$file" "$@" tests/mutants/formal_cells.sv "tests/mutants/${module}_miter.sv" \
+    "tests/mutants/$name.sby" "$work"
+  cp "$file" "$work/mutant"
+  if ! patch -s -p2 -d "$work/mutant" < "tests/mutants/$name.patch"; then
+    echo "$name: patch does not apply"
+    failed=1
+    return
+  fi
+  sed "s/^module $module (/module ${module}_mutant (/" "$work/mutant/$(basename "$file")" \
+    > "$work/${module}_mutant.sv"
+
+  local start=$SECONDS
+  (cd "$work" && timeout 3600 sby -f "$name.sby" "$task" > "$task.log" 2>&1)
+  local status=$?
+  grep -E 'summary: (engine|failed)|DONE' "$work/$task.log" | tail -3
+  echo "$name $task: formal exit $status, expected $expected, $((SECONDS - start)) s"
+  [ "$status" -eq "$expected" ] || failed=1
+}
+
+# The formal proof assumes what the specification gives: every rst_n pulse
+# spans eight reference edges. Task short allows later pulses of two, and
+# must show the difference.
+switch_files="rtl/clock_switch.sv rtl/clock_gate.sv rtl/reset_sync.sv"
+formal pll_seen prove 0 clock_switch $switch_files
+formal pll_seen short 2 clock_switch $switch_files
 
 exit $failed
