@@ -4,17 +4,26 @@ include tools/checks.mk
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_LEVELS := plane_part map_engine scan_converter
+comma := ,
+space := $(subst ,, )
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_pll.v
 
-.PHONY: power-sources-check checks reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
+.PHONY: power-sources-check checks view-corner-check reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
   utilization-check clock-slew-check
 checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
-  utilization-check clock-slew-check power-sources-check
+  utilization-check clock-slew-check power-sources-check view-corner-check
 
 # The sign-off settings carry the feed points that the top floorplan wrote
 power-sources-check: $(BUILD)/scan_converter/2_floorplan.odb
 	$(PYTHON) scripts/power_sources.py --check
+
+# Each level's timing views, one corner a session: clock-to-output must fall
+# from SS to TT to FF
+view_libs = $(1)=$(subst $(space),$(comma),$(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib))
+
+view-corner-check:
+	$(PYTHON) scripts/check_view_corners.py $(foreach level,$(CHECK_LEVELS),$(call view_libs,$(level)))
 
 # Four-state reset check of the top RTL
 # A copy of the RTL list with one file swapped shows the check failing.

@@ -360,3 +360,24 @@ at TT in func only for that layout; the full 21 sessions ran on the third
 run's layouts. Flat timing on run 4's layout passes in every mode at SS and
 FF: register paths +7.2 ps setup and +20.6 ps hold at SS func, +7.5 ps hold
 at FF. Port paths, which are reported only, read -3.0 ps at SS func.
+
+View corners
+------------
+
+A level's timing view carries the slow corner's clock-to-output at every
+corner when it is written with several corners loaded, and the level above
+then reads hold too well. The views are written one corner a session, and
+``view-corner-check`` (``scripts/check_view_corners.py``) now reads every
+clock-to-output arc of each level's three views and fails unless the arc is
+faster at TT than at SS and faster at FF than at TT. On the views of the
+release 1.1 closing run (commit 8911c61, its build read as it stood):
+
+.. code-block:: text
+
+   view corners plane_part: 42 clock arcs, 0 not faster at TT than SS and at FF than TT, FF at most 0.62 of SS: PASS
+   view corners map_engine: 264 clock arcs, 0 not faster at TT than SS and at FF than TT, FF at most 0.63 of SS: PASS
+   view corners scan_converter: 8 clock arcs, 0 not faster at TT than SS and at FF than TT, FF at most 0.61 of SS: PASS
+
+With the partition's SS view given in place of its FF view, the check
+failed on all 42 arcs (``psum_data[0]`` from ``clk``: 195.46 ps at SS and
+at FF). A missing or unbalanced file also fails it.

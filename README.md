@@ -116,7 +116,7 @@ Verilator, Python 3 and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 | `.ci/run` | the test command: bench, coverage and mutants at every level, model tests, the partition's flow through global placement with its checks and equivalence, and the early sign-off runs |
 | `make plane_part-final`, `make map_engine-final` | a block from RTL to GDS, with its LEF, Liberty at three corners, netlist and parasitics |
 | `make scan_converter-final` | the top from RTL to GDS on the blocks' views, with its LEF, Liberty at three corners, netlist and parasitics |
-| `make checks` | the project's own checks: four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points |
+| `make checks` | the project's own checks: four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points, timing views falling from SS to FF |
 | `make mutant-proofs` | equivalence proofs of the map engine's surviving mutants 21 and 3 against the RTL, with a control mutant that must differ, and the formal proof of the clock switch's `pll_seen` mutant under the specified reset, with a short-reset task that must show the difference; mutant 3 gives no answer, so the target fails (`signoff/pending`) |
 | `make handoff` | every level's views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode), the PLL's views and a manifest in `build/handoff`, each read back; `HANDOFF_AS_BUILT=1` takes `build/` as it is |
 | `make signoff` | every level to GDS, sign-off on each (writing `runs/signoff.csv`), then the project's checks; passes only with SIGNOFF PASS at every level and every check; `RELEASE=1` runs sign-off under the release bars |
