@@ -157,3 +157,27 @@ CI
 
 ``.ci/run`` on a fresh clone of commit 1dbee20 with an empty ``HOME``:
 9 passed, 0 failed, 18 min 56 s.
+
+Repeat run, commit 805f22b
+--------------------------
+
+After the release, the pll_seen mutant proof and a check of the timing
+views' corners (``view-corner-check``) were added, and nothing that builds
+a layout changed. ``make signoff`` with eight threads on a fresh clone of
+commit 805f22b, with an empty ``build/``, ended with status 0 in 77 min
+47 s, beside formal proof runs on up to six other cores.
+
+.. code-block:: text
+
+   SIGNOFF PASS plane_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS map_engine: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS scan_converter: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   view corners plane_part: 42 clock arcs, 0 not faster at TT than SS and at FF than TT, FF at most 0.62 of SS: PASS
+   view corners map_engine: 264 clock arcs, 0 not faster at TT than SS and at FF than TT, FF at most 0.63 of SS: PASS
+   view corners scan_converter: 8 clock arcs, 0 not faster at TT than SS and at FF than TT, FF at most 0.61 of SS: PASS
+
+The record that it wrote, runs/signoff.csv, is equal to the committed one
+line for line, and the GDS of every level and the top's SPEF are equal byte
+for byte to those of the closing run, so every figure above stands for this
+commit as well. Sign-off took 634 s at the partition, 1,015 s at the map
+engine and 2,371 s at the top, where DRC ran last.

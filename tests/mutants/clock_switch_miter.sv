@@ -115,4 +115,11 @@ module clock_switch_miter #(
     end
   end
 
+  // Reach
+  always @* begin
+    if (armed && ref_rst_n) begin
+      cover (original_pll_active && !original_ref_active);
+    end
+  end
+
 endmodule

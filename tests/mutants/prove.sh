@@ -83,9 +83,22 @@ formal() {
 
 # The formal proof assumes what the specification gives: every rst_n pulse
 # spans eight reference edges. Task short allows later pulses of two, and
-# must show the difference.
+# must show the difference. Task reach must cover the PLL side active after
+# the first reset, where the mutant would differ.
 switch_files="rtl/clock_switch.sv rtl/clock_gate.sv rtl/reset_sync.sv"
 formal pll_seen prove 0 clock_switch $switch_files
 formal pll_seen short 2 clock_switch $switch_files
+formal pll_seen reach 0 clock_switch $switch_files
+
+# Fabric side running flag
+# The top's mutant 105 holds fabric_running high. The proof takes the
+# specified fabric clock and a core clock never faster than 0.8 ns. Task
+# fast lets the core run at 0.4 ns, under half the fabric period, and must
+# show the difference at s_axis_tready. Task reach must find a word taken
+# after both resets.
+fifo_files="rtl/input_fifo.sv rtl/sync_bit.sv rtl/reset_sync.sv"
+formal fabric_running prove 0 input_fifo $fifo_files
+formal fabric_running fast 2 input_fifo $fifo_files
+formal fabric_running reach 2 input_fifo $fifo_files
 
 exit $failed

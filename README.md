@@ -25,8 +25,10 @@ release runs (`signoff run --release` on each level, same checkout and
 build) gave SIGNOFF PASS at all three levels as well. The design is signed
 off at every level. Seven surviving mutants stay listed in
 `signoff/pending`: sign-off's mutant checks pass with them, and none has a
-killing test. Two of them are proved equivalent, and five stand as
-weaknesses of the tests.
+killing test. Two of them are proved equivalent, a third is proved equal
+at the input FIFO's control ports, and four stand as weaknesses of the
+tests. A repeat of `make signoff` on commit 805f22b, after the release, wrote
+the same record and the same GDS at every level (`runs/release_1_1.rst`).
 
 Closed since release 1.0 (run records Top clock slew at every clock pin and
 Block outlines sized for the routed area):
@@ -42,10 +44,15 @@ Block outlines sized for the routed area):
 
 Open, in `signoff/pending`:
 
-- five surviving mutants without a killing test: three at the top, the
-  map engine's `slot_due` mutant (the equivalence checker gives no answer)
-  and the partition's `valid` mutant. Each is argued in `tb/README.rst`,
-  and none is shown to change a port within the specification.
+- four surviving mutants without a killing test: two at the top (the
+  active geometry's clock gate and the row engine's `busy`), the map
+  engine's `slot_due` mutant (the equivalence checker gives no answer) and
+  the partition's `valid` mutant. Each is argued in `tb/README.rst`, and
+  none is shown to change a port within the specification.
+- the input FIFO's `fabric_running` mutant, which a formal proof shows
+  equal to the design at `s_axis_tready` and `word_valid` under the
+  specified clocks and different with a core clock under half the fabric
+  period. Its word bits are equal by argument only, so it stays listed.
 - two equivalent mutants, listed with their proofs: the map engine's
   window-group mutant, and the clock switch's `pll_seen` mutant, which a
   formal proof in `make mutant-proofs` shows equal to the design at every
@@ -93,7 +100,7 @@ and sizes).
 | SLVT share at each level | at most 35% | pass | `make slvt-check`, closing run |
 | scan chains | every chain shifts through, none ends on a synchronizer's first stage | 14 chains at the top, 21,499 scan flops | `make scan-flush`, closing run; sign-off crossings |
 | line and branch coverage | 90% | `plane_part` 100% and 100%; `map_engine` 99.5% and 99.4%; top 97.6% and 96.7% | closing run |
-| mutants | 85% overall, 70% in control | `plane_part` 100% and 95%; `map_engine` 93.3% and 100%; top 96.7% and 85%; five survivors listed as weaknesses, two as proved equivalent | closing run, `tb/README.rst`, `signoff/pending` |
+| mutants | 85% overall, 70% in control | `plane_part` 100% and 95%; `map_engine` 93.3% and 100%; top 96.7% and 85%; four survivors listed as weaknesses, two as proved equivalent, one as proved equal at its control ports | closing run, `tb/README.rst`, `signoff/pending` |
 | hand-off views | every view present and read back | 40 files, `make handoff` passes | closing run's checkout |
 
 All figures in the table come from the closing run on commit 8911c61
@@ -117,7 +124,7 @@ Verilator, Python 3 and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 | `make plane_part-final`, `make map_engine-final` | a block from RTL to GDS, with its LEF, Liberty at three corners, netlist and parasitics |
 | `make scan_converter-final` | the top from RTL to GDS on the blocks' views, with its LEF, Liberty at three corners, netlist and parasitics |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points, timing views falling from SS to FF |
-| `make mutant-proofs` | equivalence proofs of the map engine's surviving mutants 21 and 3 against the RTL, with a control mutant that must differ, and the formal proof of the clock switch's `pll_seen` mutant under the specified reset, with a short-reset task that must show the difference; mutant 3 gives no answer, so the target fails (`signoff/pending`) |
+| `make mutant-proofs` | equivalence proofs of the map engine's surviving mutants 21 and 3 against the RTL, with a control mutant that must differ, and the formal proofs of the clock switch's `pll_seen` mutant under the specified reset and of the input FIFO's `fabric_running` mutant under the specified clocks, each with a task that must show the difference outside them; mutant 3 gives no answer, so the target fails (`signoff/pending`) |
 | `make handoff` | every level's views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode), the PLL's views and a manifest in `build/handoff`, each read back; `HANDOFF_AS_BUILT=1` takes `build/` as it is |
 | `make signoff` | every level to GDS, sign-off on each (writing `runs/signoff.csv`), then the project's checks; passes only with SIGNOFF PASS at every level and every check; `RELEASE=1` runs sign-off under the release bars |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`plane_part`, `map_engine`, `scan_converter`) |
