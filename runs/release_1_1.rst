@@ -181,3 +181,7 @@ line for line, and the GDS of every level and the top's SPEF are equal byte
 for byte to those of the closing run, so every figure above stands for this
 commit as well. Sign-off took 634 s at the partition, 1,015 s at the map
 engine and 2,371 s at the top, where DRC ran last.
+
+``.ci/run`` on a fresh clone of commit 76cd8e2, which holds the mutant
+proofs and this record's first part, with an empty ``HOME``: 9 passed,
+0 failed, 18 min 19 s.
