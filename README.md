@@ -55,9 +55,10 @@ Open, in `signoff/pending`:
   period. Its word bits are equal by argument only, so it stays listed.
 - two equivalent mutants, listed with their proofs: the map engine's
   window-group mutant, and the clock switch's `pll_seen` mutant, which a
-  formal proof in `make mutant-proofs` shows equal to the design at every
-  port of the switch for any `rst_n` pulse of the specified eight reference
-  edges (also of three), and different for pulses of two.
+  formal proof in `make mutant-proofs` shows equal to the design at the
+  switch's ports (`pll_active` whenever its only reader is out of reset)
+  for any `rst_n` pulse of the specified eight reference edges (also of
+  three), and different for pulses of two.
 
 Release 1.0 (commit e27cdd6, frozen block outlines, run record
 `runs/release_1_0.rst`) gave SIGNOFF PASS at every level, in one
