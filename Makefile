@@ -118,6 +118,7 @@ $(foreach level,plane_part map_engine,$(eval $(call block_rules,$(level))))
 include flow/scan_converter/top.mk
 include checks.mk
 include handoff.mk
+include eco.mk
 
 # Sign-off
 # Every level is built to GDS and its views, the sign-off command runs on
