@@ -206,14 +206,16 @@ the partition's current through the top's grid.
      - 2%
 
 All figures are sign-off's own, from the closing run (run record
-release_1_1), with each block's power from its own run added at its
+Release 1.1), with each block's power from its own run added at its
 instance in the top. The top's worst ``VDD`` point is at the elevation table,
 not at a partition; its drop at the partitions is lower, so the sum with
 the partition's own drop is an upper bound. The grid solver's split of the
 top's drop at the partitions, before and after the dense M7 and the moved
 bumps, is in the run record Top power grid and block outlines. The drop
 inside the PLL is the clock team's and is not included. The figures rest
-on the macro power that the requirements assume, so they are estimates.
+on sign-off's macro power, which is higher than the requirements' assumption
+alone (Estimates to replace), so they are estimates and bound the drop under
+that assumption from above.
 
 Clocks
 ------
@@ -650,17 +652,32 @@ Some figures rest on views that the chip team should replace with its own:
 * The SRAMs (``fakeram_256x64`` and ``fakeram7_128x64``) have only a typical
   timing view, which stands in at every corner under a 10% derate. Every
   slack through them is an estimate.
-* Their power is the requirements' assumption of 3 mW for each 256 x 64 and
-  1.5 mW for each 128 x 64 macro, 41 macros in all.
+* Their power in sign-off is the SRAM Liberty's clock energy (1.345 pJ on
+  every clock edge, about 3.0 mW at 1.125 GHz for both sizes, and 0.13 mW of
+  leakage) with the requirements' assumption of 3 mW for each 256 x 64 and
+  1.5 mW for each 128 x 64 macro added on top, 41 macros in all. A 256 x 64
+  thus counts 6.15 mW and a 128 x 64 4.65 mW.
 * The PLL draws the 2.1 mW (3 mA at 0.7 V) that the clock team states. Its
   LEF and Liberty are the clock team's description, and its Liberty has no
   timing arc through ``clk_out``.
-* The power of each partition (66.4 mW) and of the map engine (7.6 mW) comes
+* The power of each partition (66.5 mW) and of the map engine (7.6 mW) comes
   from each block's own sign-off run on a simulation without cell delays,
-  so glitch power is left out. The top's run gave 288.3 mW for the whole
-  block.
+  so glitch power is left out. The top's run counts each block with that
+  figure and gave 289.3 mW for the whole block, 2.1 mW of it on the PLL
+  pair.
 
-The drop figures above rest on these powers, so they are estimates too.
+With every SRAM at the requirements' assumption alone, a partition draws
+35.0 mW (50.0 mA at 0.7 V) against sign-off's 66.5 mW (95.0 mA), and the
+core supply of the whole block 158.1 mW (226 mA) against 287.2 mW (410 mA).
+The map engine has no SRAM and the PLL pair is the clock team's figure, so
+both are the same either way. These figures come from
+``scripts/power_split.py`` on the sign-off power reports of the release 1.1
+closing run (run record Release 1.1, section Closing run). The
+specification gives each level's split (Power grid, section Currents).
+
+The drop figures above were signed off at sign-off's currents, the higher
+ones, so they are estimates too, and they bound the drop under the
+requirements' assumption from above.
 
 Not run
 -------

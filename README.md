@@ -107,8 +107,11 @@ and sizes).
 All figures in the table come from the closing run on commit 8911c61
 (`runs/release_1_1.rst`). Timing figures rest on the SRAMs' typical-only
 timing view under a 10% derate, so they are estimates. The power and IR
-figures rest on the macro power that the requirements assume, so they are
-estimates too. Chip integration is described in `doc/integration.rst`.
+figures rest on sign-off's macro power, the SRAM Liberty's clock energy with
+the requirements' 3 and 1.5 mW a macro added on top, so they are estimates
+too. The IR drop was signed off at that current, which is higher than the
+requirements' assumption alone (the specification's Currents section gives
+both). Chip integration is described in `doc/integration.rst`.
 
 ## Tools
 
