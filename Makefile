@@ -127,6 +127,9 @@ include eco.mk
 # SIGNOFF PASS counts, so a level whose misses are all listed as open still
 # fails the target.
 SIGNOFF_LEVELS := plane_part map_engine scan_converter
+# Release 1.2 is the released blocks with the ECO top, which has a
+# configuration of its own (eco.mk).
+SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) scan_converter_eco
 SIGNOFF_JOBS ?= $(THREADS)
 # A run writes its figures to runs/signoff.csv. RELEASE=1 applies the release
 # bars instead, under which an open item fails and the figures are compared
@@ -134,13 +137,14 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 
 .PHONY: signoff
-signoff: $(foreach level,$(SIGNOFF_LEVELS),$(level)-final)
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(level)-final) eco-final
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  mkdir -p $(BUILD)/signoff_logs; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_logs/$$level.log 2>&1; \
-	  tail -1 $(BUILD)/signoff_logs/$$level.log; \
-	  tail -1 $(BUILD)/signoff_logs/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_logs/$$config.log 2>&1; \
+	  tail -1 $(BUILD)/signoff_logs/$$config.log; \
+	  tail -1 $(BUILD)/signoff_logs/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory -k eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; false; fi

@@ -2,12 +2,16 @@
 
 include tools/checks.mk
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_LEVELS := plane_part map_engine scan_converter
 comma := ,
 space := $(subst ,, )
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_pll.v
+
+# Folder of each level's layout and views. The release 1.2 checks point the
+# top's at the ECO (LEVEL_DIR_scan_converter).
+level_dir = $(or $(LEVEL_DIR_$(1)),$(BUILD)/$(1))
 
 .PHONY: power-sources-check checks view-corner-check reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
   utilization-check clock-slew-check
@@ -20,7 +24,7 @@ power-sources-check: $(BUILD)/scan_converter/2_floorplan.odb
 
 # Each level's timing views, one corner a session: clock-to-output must fall
 # from SS to TT to FF
-view_libs = $(1)=$(subst $(space),$(comma),$(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib))
+view_libs = $(1)=$(subst $(space),$(comma),$(foreach corner,slow typical fast,$(call level_dir,$(1))/$(1)_$(corner).lib))
 
 view-corner-check:
 	$(PYTHON) scripts/check_view_corners.py $(foreach level,$(CHECK_LEVELS),$(call view_libs,$(level)))
@@ -71,7 +75,7 @@ reset-check-netlist: $(CHECK_DIR)/reset_netlist/files.f
 	test $$failed = 0
 
 # SLVT share, from each level's latest layout or else its netlist
-slvt_source = $(firstword $(wildcard $(foreach stage,final.def 5_route.def 4_cts.def 3_place.def 2_floorplan.def 1_synth.v,$(BUILD)/$(1)/$(stage))))
+slvt_source = $(firstword $(wildcard $(foreach stage,final.def 5_route.def 4_cts.def 3_place.def 2_floorplan.def 1_synth.v,$(call level_dir,$(1))/$(stage))))
 
 slvt-check:
 	$(PYTHON) scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),$(level)=$(call slvt_source,$(level)))
@@ -79,7 +83,7 @@ slvt-check:
 # Scan flush through every chain of each level's latest stitched layout.
 # The top runs with its blocks' netlists in place, so that its partition
 # chains are flushed through the blocks.
-scan_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 3_place,$(BUILD)/$(1)/$(stage).def)))
+scan_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 3_place,$(call level_dir,$(1))/$(stage).def)))
 block_lef = $(firstword $(wildcard $(BUILD)/$(1)/$(1).lef $(BUILD)/scan_converter/estimates/$(1).lef))
 scan_netlists_plane_part := $(CHECK_DIR)/scan/plane_part.v
 scan_netlists_map_engine := $(CHECK_DIR)/scan/map_engine.v
@@ -88,7 +92,7 @@ scan_block_lefs_scan_converter = $(call block_lef,plane_part) $(call block_lef,m
 
 $(CHECK_DIR)/scan/%.v: FORCE
 	@mkdir -p $(@D)
-	@test -n "$(call scan_def,$*)" || (echo "FAIL  no stitched layout of $* under $(BUILD)/$*"; false)
+	@test -n "$(call scan_def,$*)" || (echo "FAIL  no stitched layout of $* under $(call level_dir,$*)"; false)
 	DEF=$(call scan_def,$*) BLOCK_LEFS="$(scan_block_lefs_$*)" NETLIST=$@ \
 	  timeout 900 openroad -threads 1 -no_init -no_splash -exit scripts/def_netlist.tcl > $(@D)/$*.netlist.log 2>&1 \
 	  || (tail -20 $(@D)/$*.netlist.log; false)
@@ -110,8 +114,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_flush_rules,$(level))))
 # Forwarded clock skew at SS and FF, one session a corner, on the routed top.
 # SKEW_ESTIMATE=1 measures the latest placed top on placement estimates.
 SKEW_CORNERS := slow fast
-skew_def = $(if $(SKEW_ESTIMATE),$(call scan_def,scan_converter),$(firstword $(wildcard $(TOP_DIR)/final.def $(TOP_DIR)/5_route.def)))
-skew_spef = $(if $(SKEW_ESTIMATE),,$(firstword $(wildcard $(TOP_DIR)/6_eco.spef $(TOP_DIR)/5_route.spef)))
+skew_dir = $(call level_dir,scan_converter)
+skew_def = $(if $(SKEW_ESTIMATE),$(call scan_def,scan_converter),$(firstword $(wildcard $(skew_dir)/final.def $(skew_dir)/5_route.def)))
+skew_spef = $(if $(SKEW_ESTIMATE),,$(firstword $(wildcard $(skew_dir)/6_eco.spef $(skew_dir)/5_route.spef)))
 block_lib = $(firstword $(wildcard $(BUILD)/$(1)/$(1)_$(2).lib $(TOP_ESTIMATES)/$(1)_$(2).lib))
 
 skew_log = $(CHECK_DIR)/clock_skew_$(1).log
@@ -131,7 +136,7 @@ clock-skew-check:
 	test $$failed = 0
 
 # Channel widths between the plane partitions of the top
-channel_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 3_place 2_floorplan,$(TOP_DIR)/$(stage).def)))
+channel_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 3_place 2_floorplan,$(call level_dir,scan_converter)/$(stage).def)))
 
 channel-check:
 	@test -n "$(channel_def)" || (echo "FAIL  channel widths: the top has no layout"; false)
@@ -140,8 +145,8 @@ channel-check:
 # Flat timing of the top with its blocks as netlists and extracted
 # parasitics, every mode at SS and FF, one session each and four at a time
 FLAT_DIR := $(CHECK_DIR)/flat
-FLAT_TOP_NETLIST ?= $(TOP_DIR)/scan_converter.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/6_eco.spef
+FLAT_TOP_NETLIST ?= $(call level_dir,scan_converter)/scan_converter.v
+FLAT_TOP_SPEF ?= $(call level_dir,scan_converter)/6_eco.spef
 FLAT_CASES := $(foreach corner,slow fast,$(foreach mode,func bypass shift,$(corner)_$(mode)))
 
 flat-timing:
@@ -193,7 +198,7 @@ slew_level = $(word 1,$(subst ., ,$*))
 $(SLEW_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	@LEVEL=$(slew_level) CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 3,$(subst ., ,$*)) \
-	  DB=$(BUILD)/$(slew_level)/6_eco.odb SPEF=$(BUILD)/$(slew_level)/6_eco.spef \
+	  DB=$(call level_dir,$(slew_level))/6_eco.odb SPEF=$(call level_dir,$(slew_level))/6_eco.spef \
 	  THREADS=1 REPORT_DIR=$(@D) timeout 900 $(LAYOUT) scripts/clock_slew.tcl > $@ 2>&1 && \
 	  grep -Eq '^clock slew $(subst ., ,$*): .*(PASS|no limit at [a-z]+)$$' $@
 

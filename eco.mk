@@ -75,3 +75,11 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/lib/merge_gds.py $(BUILD)/plane_
 eco-picture: $(ECO_TOP)/final.def
 	DEF=$< PNG=$(ECO_TOP)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/scan_converter/picture.tcl > $(ECO_TOP)/picture.log 2>&1
+
+# The project's own checks on release 1.2: the top's layout, views and RTL
+# are the ECO's, the blocks are the release's
+ECO_CHECK_RTL = $(addprefix $(ECO_SRC)/,$(RTL_scan_converter))
+.PHONY: eco-checks
+eco-checks: eco-final
+	$(MAKE) --no-print-directory -k checks LEVEL_DIR_scan_converter=$(ECO_TOP) CHECK_DIR=$(ECO_DIR)/checks \
+	  RESET_CHECK_RTL="$(ECO_CHECK_RTL)"

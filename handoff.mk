@@ -4,11 +4,17 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LEVELS := plane_part map_engine scan_converter
 handoff_modes = $(shell $(PYTHON) scripts/handoff.py modes $(1))
 
+# Release 1.2 hands off the released blocks with the ECO top (eco.mk).
+# HANDOFF_TOP=release hands off release 1.1's top instead.
+HANDOFF_TOP ?= eco
+handoff_top_final = $(if $(filter eco,$(HANDOFF_TOP)),eco-final,scan_converter-final)
+handoff handoff-check: export LEVEL_DIR_scan_converter = $(if $(filter eco,$(HANDOFF_TOP)),$(ECO_TOP),$(BUILD)/scan_converter)
+
 # Make brings every level's final stage up to date first. HANDOFF_AS_BUILT=1
 # takes the routed databases and views as build/ holds them, and the
 # manifest then says for each level whether they still follow from the
 # checkout.
-HANDOFF_FLOW = $(if $(HANDOFF_AS_BUILT),,$(foreach level,$(HANDOFF_LEVELS),$(level)-final))
+HANDOFF_FLOW = $(if $(HANDOFF_AS_BUILT),,$(foreach level,plane_part map_engine,$(level)-final) $(handoff_top_final))
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FLOW)

@@ -15,16 +15,27 @@ CORNERS = (("slow", "SS", "ss"), ("typical", "TT", "tt"), ("fast", "FF", "ff"))
 BUILD = "build"
 
 
-def modes(level):
-    with open(f"signoff/{level}.toml", "rb") as channel:
-        return [mode["name"] for mode in tomllib.load(channel)["mode"]]
+def level_dir(level):
+    """A level's layout and views; the release 1.2 top points at the ECO's."""
+    return os.environ.get(f"LEVEL_DIR_{level}", f"{BUILD}/{level}")
+
+
+def modes(level, path=None):
+    """Modes of a level's sign-off configuration and the files it includes."""
+    with open(path or f"signoff/{level}.toml", "rb") as channel:
+        config = tomllib.load(channel)
+    found = [mode["name"] for mode in config.get("mode", [])]
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found += modes(level, name)
+    return found
 
 
 def views():
     """Rows of (file in the folder, level, view, corner, mode, source)."""
     rows = []
     for level in LEVELS:
-        built = f"{BUILD}/{level}"
+        built = level_dir(level)
         rows.append((f"gds/{level}.gds", level, "GDS", "", "", f"{built}/final.gds"))
         rows.append((f"lef/{level}.lef", level, "LEF", "", "", f"{built}/{level}.lef"))
         for corner, tag, _ in CORNERS:
@@ -122,7 +133,7 @@ def build_state(level):
     still match, and every view must be younger than the stamp of the views
     stage, or a stage was left out of date.
     """
-    stamps = f"{BUILD}/{level}/stamps"
+    stamps = f"{level_dir(level)}/stamps"
     changed = []
     for stage in sorted(os.listdir(stamps)):
         with open(os.path.join(stamps, stage)) as channel:

@@ -2,8 +2,10 @@
 
 source flow/lib/setup.tcl
 source flow/$::env(LEVEL)/setup.tcl
-read_db build/$level/6_eco.odb
-read_spef build/$level/6_eco.spef
+# The release 1.2 top is the ECO's layout (LEVEL_DIR_scan_converter)
+set level_dir [expr {[info exists ::env(LEVEL_DIR_$level)] ? $::env(LEVEL_DIR_$level) : "build/$level"}]
+read_db $level_dir/6_eco.odb
+read_spef $level_dir/6_eco.spef
 
 set ::clock_tree_built 1
 read_constraints $level $::env(MODE)

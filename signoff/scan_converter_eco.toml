@@ -8,6 +8,21 @@ design = "build/eco/design.json"
 plane_part_views = "build/plane_part"
 map_engine_views = "build/map_engine"
 
+# The status packet's own runs. The release's twelve runs fill the bench's
+# list, so they stand as a second bench of the same testbench.
+[[extra_bench]]
+top = "scan_converter_tb"
+files = ["build/eco/src/tb/scan_converter_tb.sv"]
+plusargs = [
+  "+test=status_set",
+  "+test=status_idle",
+  "+test=status_behind",
+  "+test=status_length",
+  "+test=status_volume",
+  "+test=status_same_cycle +seed=1",
+  "+test=status_reset +seed=1",
+]
+
 [files]
 synth = "build/eco/scan_converter/1_synth.v"
 def = "build/eco/scan_converter/final.def"
