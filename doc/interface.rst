@@ -126,7 +126,8 @@ Ports
      - out
      - 1
      - core
-     - sticky: a packet was dropped or cut; cleared only by ``rst_n``
+     - set when a packet is dropped or cut, and held until a status packet
+       or ``rst_n`` clears it
 
 A transfer happens on ``s_axis`` at a rising edge of ``s_axis_aclk`` with
 ``s_axis_tvalid`` and ``s_axis_tready`` high, and on the voxel port at a
@@ -163,6 +164,11 @@ Packet-set registers
    * - ring slot state (busy, loaded, missing, plane, volume parity)
      - plane headers, the refill writes and the issue stage
      - as in the specification (Ring of planes)
+   * - ``status_error``
+     - set by a dropped or cut packet, cleared by a status packet (type 7,
+       header only)
+     - in the cycle that the parser takes the packet, in stream order
+       (specification, Status)
 
 A geometry or PLL packet cut short or too long changes nothing. The reset
 values are all-zero geometry (a one-voxel volume of one plane) and PLL
@@ -211,6 +217,20 @@ Where requests meet
    * - ``s_axis_aresetn`` during a plane packet
      - the FIFO empties, the plane becomes missing, the volume finishes with
        all its voxels, and ``status_error`` is set.
+   * - a status packet behind a packet that sets ``status_error``
+     - the status packet clears it, whatever the time between the two.
+   * - a status packet ahead of a packet that sets ``status_error``
+     - the bit is set again by the packet behind, even when the two are
+       taken in consecutive cycles.
+   * - a status packet and an error in the same cycle
+     - the error wins and ``status_error`` stays set. This happens when a
+       status packet is the first packet after ``s_axis_aresetn`` cut a plane
+       packet, because the cut is seen when the parser reads the first word
+       after the reset.
+   * - a status packet in mid-volume
+     - taken in stream order between two plane packets, without waiting for
+       the volume. Only ``status_error`` changes: the ring, the geometry,
+       the kernels and every voxel in flight are unchanged.
    * - ``rst_n`` during any traffic
      - voxels in flight are lost, ``vox_valid`` falls, the stream is held
        off, and the parser restarts at the next start of packet.
