@@ -2,7 +2,7 @@
 """Write the top's feed points into the sign-off settings.
 
 The top floorplan writes its feed points to build/scan_converter/power_sources.toml.
-This copies them into the [power] table of signoff/scan_converter.toml, one point a
+This copies them into the [power] table of the top's shared sign-off settings, one point a
 line, and leaves the rest of the file as it is. With --check it only compares and
 exits 1 when the settings differ from the floorplan's points.
 """
@@ -10,7 +10,7 @@ import re
 import sys
 
 SOURCES = "build/scan_converter/power_sources.toml"
-SETTINGS = "signoff/scan_converter.toml"
+SETTINGS = "signoff/scan_converter_common.toml"
 
 
 def points_block(path):
