@@ -418,7 +418,10 @@ leaves it three edges after the input rises.
      - the fabric side and both FIFO pointers
 
 After ``rst_n`` alone the kernels must be sent again before the next volume.
-What each reset does alone is given in the specification (Resets).
+A status packet also clears ``status_error``. ``s_axis_aresetn`` does not,
+and a packet that it cuts sets the bit. What each reset does alone is given
+in the specification (Resets), and the status packet in the specification
+(Status).
 
 Scan chains
 -----------

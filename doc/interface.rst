@@ -216,17 +216,24 @@ Where requests meet
      - the packet is dropped with ``status_error``; the ring is unchanged.
    * - ``s_axis_aresetn`` during a plane packet
      - the FIFO empties, the plane becomes missing, the volume finishes with
-       all its voxels, and ``status_error`` is set.
+       all its voxels, and ``status_error`` is set a few core cycles after
+       the reset reaches the core side, before any packet sent after the
+       reset is taken. A plane that the parser had already taken whole is
+       kept and sets nothing.
    * - a status packet behind a packet that sets ``status_error``
      - the status packet clears it, whatever the time between the two.
    * - a status packet ahead of a packet that sets ``status_error``
      - the bit is set again by the packet behind, even when the two are
        taken in consecutive cycles.
+   * - a status packet as the first packet after ``s_axis_aresetn`` cut a
+       plane packet
+     - the cut sets ``status_error`` first, which is seen at the port, and
+       the status packet then clears it.
    * - a status packet and an error in the same cycle
-     - the error wins and ``status_error`` stays set. This happens when a
-       status packet is the first packet after ``s_axis_aresetn`` cut a plane
-       packet, because the cut is seen when the parser reads the first word
-       after the reset.
+     - the error wins and ``status_error`` stays set. The two never meet at
+       the ports, because the parser takes one packet at a time and a cut is
+       seen only while a packet is open. The rule stands only in the
+       register's next-state equation.
    * - a status packet in mid-volume
      - taken in stream order between two plane packets, without waiting for
        the volume. Only ``status_error`` changes: the ring, the geometry,

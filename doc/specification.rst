@@ -487,19 +487,29 @@ Status
 
 ``status_error`` is set when a packet is dropped or cut, and it stays set
 until a status packet or ``rst_n`` clears it. A status packet is a header
-alone, with ``s_axis_tlast`` on the header beat. The parser takes it in
-stream order, like every other packet, and clears ``status_error`` in the
-cycle that it takes it. Every error from a packet ahead of it in the stream
-is therefore cleared, and an error from a packet behind it sets the bit
-again. A status packet with data beats has the wrong length, so it is
-dropped and sets ``status_error``.
+alone, with ``s_axis_tlast`` on the header beat. Every packet's error is
+raised in the cycle that the parser takes or ends that packet, in stream
+order, and a status packet clears ``status_error`` in the cycle that the
+parser takes it. Every error from a packet ahead of it in the stream is
+therefore cleared, and an error from a packet behind it sets the bit again.
+A status packet with data beats has the wrong length, so it is dropped and
+sets ``status_error``.
 
-An error raised in the same cycle as the clear wins. One parser takes the
-packets in order, so the error of another packet meets a clear only through a
-reset of the fabric side. A plane packet cut by ``s_axis_aresetn`` is seen as
-cut when the parser reads the first word after the reset. When that word is
-a status packet, the cut's error and the clear fall in the same cycle and
-``status_error`` stays set.
+A packet cut by ``s_axis_aresetn`` raises its error as soon as the cut
+reaches the parser, a few core cycles after the reset reaches the core side,
+and always before the parser takes any packet that is sent after the reset.
+A status packet sent after the reset, even as the first packet after it,
+therefore clears that error after it has been seen at the port. If the
+parser is still busy with the cut packet's header (waiting for a ring slot,
+the PLL, the map engine or the end of a volume), the error is raised when
+the parser reaches the packet's data. A packet that the parser had already
+taken whole raises nothing. One whose last beat was accepted at the port but
+is still in the input FIFO is cut, because the FIFO empties (see Resets).
+
+In the next-state equation of ``status_error`` an error wins over a clear
+in the same cycle. The two never meet at the ports. The parser takes one
+packet at a time, a clear comes only from a status header, and a cut is seen
+only while a packet is open, so the rule stands in the equation alone.
 
 A status packet changes nothing else. Geometry, kernels, PLL settings, the
 ring and the voxels in flight are the same with or without it, within a
@@ -929,9 +939,8 @@ when the previous accepted beat had ``s_axis_tlast`` or when it is the first
 beat after ``s_axis_aresetn``. Beats that the parser drops while it looks for
 the next start of packet after a reset do not set ``status_error``.
 ``s_axis_aresetn`` does not clear ``status_error``. The packet that it cuts
-sets the bit when the parser reads the first word after the reset, so a
-status packet behind the reset clears it only if another packet comes first
-(see Status).
+sets the bit before the parser takes any packet sent after the reset, so a
+status packet sent after the reset clears it (see Status).
 
 Scan
 ----

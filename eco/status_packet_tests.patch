@@ -10,7 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  from scv_model import AZIMUTH_KERNEL, BEAMS, ELEVATION_KERNEL, PHASES, RANGE_KERNEL, SAMPLES, run
  
  CASES_DIRECTORY = Path(__file__).resolve().parents[1] / "tests" / "cases"
-@@ -282,6 +282,128 @@
+@@ -282,6 +282,126 @@
      return beats
  
  
@@ -120,11 +120,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def status_sweep_case():
-+    # 0-2 kernels, 3 error, 4 plane 0 of a one-voxel volume of the reset
-+    # geometry, all zero so that it gives the same voxel whole or missing,
-+    # 5 status
-+    beats = standard_kernels() + UNLISTED
-+    beats += plane_packet(0, constant_plane(0), volume_start=True)
++    # 0-2 kernels, 3 plane 0 of a one-voxel volume of the reset geometry,
++    # all zero so that it gives the same voxel whole or missing, 4 status
++    beats = standard_kernels() + plane_packet(0, constant_plane(0), volume_start=True)
 +    return beats + status_packet()
 +
 +
@@ -139,7 +137,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "restart": restart_case,
      "edges": edges_case,
-@@ -289,6 +411,13 @@
+@@ -289,6 +409,13 @@
      "config": config_case,
      "steady": steady_case,
      "workload": workload_case,
@@ -247,7 +245,7 @@ diff -ruN a/tb/scan_converter_tb.sv b/tb/scan_converter_tb.sv
      if (ready_left == 0) begin
        ready_pattern = draw(ready_random, 6);
        ready_left = 64 + draw(ready_random, 512);
-@@ -979,6 +995,297 @@
+@@ -979,6 +995,328 @@
      end
    endtask
  
@@ -360,6 +358,7 @@ diff -ruN a/tb/scan_converter_tb.sv b/tb/scan_converter_tb.sv
 +
 +  // Edges of status_error
 +  int  error_rises = 0;
++  int  error_falls = 0;
 +  real error_rise_time = -1.0;
 +  real error_fall_time = -1.0;
 +
@@ -369,51 +368,65 @@ diff -ruN a/tb/scan_converter_tb.sv b/tb/scan_converter_tb.sv
 +  end
 +
 +  always @(negedge status_error) begin
++    error_falls++;
 +    error_fall_time = $realtime;
 +  end
 +
++  function automatic string error_edges(input int rises, input int falls, input real reset_time);
++    if (rises == 0 && falls == 0) begin
++      return $sformatf("status_error did not change and is %b at the end", status_error);
++    end
++    if (rises == 1 && falls == 1) begin
++      return $sformatf("status_error rose %0.3f ns after s_axis_aresetn fell, fell %0.3f ns after that and is %b at the end",
++                       error_rise_time - reset_time, error_fall_time - error_rise_time, status_error);
++    end
++    return $sformatf("status_error rose %0d times and fell %0d times and is %b at the end", rises,
++                     falls, status_error);
++  endfunction
++
 +  // s_axis_aresetn swept in steps of about one fabric cycle over the end of a
-+  // plane packet and the status packet behind it, and then a status packet as
-+  // the first packet after the reset. A cut plane is seen when that header is
-+  // read, so the cut's error and the clear meet in one cycle and the error
-+  // wins. A plane whose last beat never entered the FIFO is surely cut, and
-+  // one whose last beat was accepted STATUS_SETTLE_NS before the reset has
-+  // surely been read whole. Between the two either outcome is allowed.
-+  // Even trials start with status_error set by an error packet, odd ones with
-+  // it clear, where an error that the clear then takes away shows as a pulse.
++  // plane packet and the status packet behind it, then a status packet as the
++  // first packet after the reset. Every trial starts with status_error clear,
++  // so that the error of a cut shows as a rise at the port. A cut must raise
++  // the bit while s_axis_aresetn is low and the status packet after the reset
++  // must then clear it. A plane whose last beat never entered the FIFO is
++  // surely cut, and one whose last beat was accepted STATUS_SETTLE_NS before
++  // the reset has surely been read whole, which must leave the bit alone.
++  // Between the two either outcome is allowed, but nothing else. The run is
++  // named for the set-over-clear rule, which it cannot reach, because the cut
++  // is raised before any packet after the reset is taken.
 +  task automatic run_status_same_cycle();
-+    int   id;
-+    int   plane_first;
-+    int   status_first;
-+    int   trigger;
-+    int   start;
-+    int   segment;
-+    int   rises;
-+    real  offset;
-+    real  reset_time;
-+    real  since_plane_end;
-+    logic error_before;
-+    logic cut;
-+    logic settled;
-+    logic pulse;
++    int    id;
++    int    trigger;
++    int    start;
++    int    segment;
++    int    rises;
++    int    falls;
++    real   offset;
++    real   reset_time;
++    real   reset_end;
++    logic  cut;
++    logic  settled;
++    logic  raised;
++    logic  untouched;
 +    string outcome;
-+    int   cut_trials;
-+    int   cut_set;
-+    int   settled_trials;
-+    int   open_set;
-+    int   open_clear;
-+    int   pulses;
++    string edges;
++    int    cut_trials;
++    int    settled_trials;
++    int    open_cut;
++    int    open_whole;
++    real   rise_first;
++    real   rise_last;
++    string rises_seen;
 +    load_case("status_sweep", id);
 +    ready_mode = 0;
-+    plane_first = packet_beat(id, 4);
-+    status_first = packet_beat(id, 5);
-+    trigger = status_first - plane_first - 8;
++    trigger = packet_beat(id, 4) - packet_beat(id, 3) - 8;
 +    cut_trials = 0;
-+    cut_set = 0;
 +    settled_trials = 0;
-+    open_set = 0;
-+    open_clear = 0;
-+    pulses = 0;
++    open_cut = 0;
++    open_whole = 0;
++    rise_first = -1.0;
++    rise_last = -1.0;
 +    send_packets(id, 0, 2);
 +
 +    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
@@ -422,72 +435,88 @@ diff -ruN a/tb/scan_converter_tb.sv b/tb/scan_converter_tb.sv
 +      end else begin
 +        offset = 300.0 * real'(trial - SWEEP_TRIALS + 3);
 +      end
-+      error_before = trial % 2 == 0;
-+      if (error_before) begin
-+        send_packets(id, 3, 3);
-+      end else begin
-+        send_packets(id, 5, 5);
-+      end
-+      wait_error(error_before, $sformatf("status_same_cycle trial %0d: before the plane", trial));
++      send_packets(id, 4, 4);
++      wait_error(1'b0, $sformatf("status_same_cycle trial %0d: before the plane", trial));
 +
++      // Plane and status packet, with the reset over their end
 +      segment = expect_case(id);
 +      start = beats_accepted;
 +      rises = error_rises;
++      falls = error_falls;
 +      watched_time = -1.0;
 +      watch_armed = 1'b1;
 +      fork
-+        send_packets(id, 4, 5);
++        send_packets(id, 3, 4);
 +        begin
 +          wait (beats_accepted >= start + trigger);
 +          #(offset);
 +          reset_time = $realtime;
 +          fabric_reset(8.0 * ref_period);
++          reset_end = $realtime;
 +        end
 +      join
 +      watch_armed = 1'b0;
-+      send_packets(id, 5, 5);
++
++      // Status packet after the reset
++      send_packets(id, 4, 4);
 +      wait_voxels();
 +      #(STATUS_SETTLE_NS);
 +      report_segment(segment);
 +
++      rises = error_rises - rises;
++      falls = error_falls - falls;
 +      cut = watched_time < 0.0;
-+      since_plane_end = cut ? -1.0 : reset_time - watched_time;
-+      settled = !cut && since_plane_end >= STATUS_SETTLE_NS;
-+      pulse = !error_before && error_rises != rises && status_error === 1'b0;
++      settled = !cut && reset_time - watched_time >= STATUS_SETTLE_NS;
++      raised = rises == 1 && falls == 1 && status_error === 1'b0
++               && error_rise_time > reset_time && error_rise_time < reset_end
++               && error_fall_time > error_rise_time;
++      untouched = rises == 0 && falls == 0 && status_error === 1'b0;
++      edges = error_edges(rises, falls, reset_time);
 +      if (cut) begin
 +        outcome = "plane cut";
 +      end else begin
-+        outcome = $sformatf("%0.3f ns after the plane's last beat", since_plane_end);
++        outcome = $sformatf("%0.3f ns after the plane's last beat", reset_time - watched_time);
 +      end
-+      $display("status_same_cycle trial %0d: status_error %b before, s_axis_aresetn %0.3f ns after beat %0d, %s, status_error %b at the end",
-+               trial, error_before, offset, trigger, outcome, status_error);
-+      if (pulse) begin
-+        pulses++;
-+        fail($sformatf("status_same_cycle trial %0d: status_error rose %0.3f ns after s_axis_aresetn fell and the status packet cleared it %0.3f ns later",
-+                       trial, error_rise_time - reset_time, error_fall_time - error_rise_time));
++      $display("status_same_cycle trial %0d: s_axis_aresetn %0.3f ns after beat %0d, %s, %s", trial,
++               offset, trigger, outcome, edges);
++
++      if (raised) begin
++        if (rise_first < 0.0 || error_rise_time - reset_time < rise_first) begin
++          rise_first = error_rise_time - reset_time;
++        end
++        if (error_rise_time - reset_time > rise_last) begin
++          rise_last = error_rise_time - reset_time;
++        end
 +      end
 +      if (cut) begin
 +        cut_trials++;
-+        if (status_error === 1'b1) begin
-+          cut_set++;
-+        end else begin
-+          fail($sformatf("status_same_cycle trial %0d: the plane was cut and status_error is %b, expected 1",
-+                         trial, status_error));
++        if (!raised) begin
++          fail($sformatf("status_same_cycle trial %0d: the plane was cut and %s, expected a rise while s_axis_aresetn is low and a fall to 0 after it",
++                         trial, edges));
 +        end
 +      end else if (settled) begin
 +        settled_trials++;
-+        if (status_error !== 1'b0 || (!error_before && error_rises != rises)) begin
-+          fail($sformatf("status_same_cycle trial %0d: the plane was read whole and status_error is %b with %0d rises, expected 0 and none",
-+                         trial, status_error, error_rises - rises));
++        if (!untouched) begin
++          fail($sformatf("status_same_cycle trial %0d: the plane was read whole and %s, expected no change",
++                         trial, edges));
 +        end
-+      end else if (status_error === 1'b1) begin
-+        open_set++;
++      end else if (raised) begin
++        open_cut++;
++      end else if (untouched) begin
++        open_whole++;
 +      end else begin
-+        open_clear++;
++        fail($sformatf("status_same_cycle trial %0d: %s, which is neither a cut nor a whole plane", trial,
++                       edges));
 +      end
 +    end
-+    $display("status_same_cycle: %0d trials cut (%0d set at the end), %0d read whole, %0d in between (%0d set, %0d clear), %0d pulses",
-+             cut_trials, cut_set, settled_trials, open_set + open_clear, open_set, open_clear, pulses);
++    if (rise_first < 0.0) begin
++      rises_seen = "no error rose";
++    end else begin
++      rises_seen = $sformatf("errors rose %0.3f to %0.3f ns after s_axis_aresetn fell", rise_first,
++                             rise_last);
++    end
++    $display("status_same_cycle: %0d trials cut, %0d read whole, %0d in between (%0d cut, %0d whole), %s",
++             cut_trials, settled_trials, open_cut + open_whole, open_cut, open_whole, rises_seen);
 +    if (cut_trials == 0 || settled_trials == 0) begin
 +      fail("status_same_cycle: the sweep missed the cut or the whole plane");
 +    end
@@ -525,7 +554,7 @@ diff -ruN a/tb/scan_converter_tb.sv b/tb/scan_converter_tb.sv
 +            default: both_resets(length);
 +          endcase
 +
-+          // Only rst_n clears status_error.
++          // Of the two resets only rst_n clears status_error.
 +          if (status_error !== ((kind == 1) ? 1'b1 : 1'b0)) begin
 +            fail($sformatf("%s: status_error is %b at the end of the reset", label, status_error));
 +          end
@@ -545,7 +574,7 @@ diff -ruN a/tb/scan_converter_tb.sv b/tb/scan_converter_tb.sv
    initial begin : main
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1002,6 +1309,13 @@
+@@ -1002,6 +1340,13 @@
        "reset_fabric": run_reset_fabric();
        "reset_min": run_reset_min();
        "soak": run_soak();
