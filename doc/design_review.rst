@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second round of cases
-(R1 to R6) came later, from the plan and the requirements alone. Each row
+(R1 to R6) came later, from the plan and the requirements alone, and a third
+(S1 and S2) on the status packet of release 1.2, from its specification and
+the parser's RTL. Each row
 gives the case that failed, how bad it was, what the specification now says,
 and the run that shows it. The runs are those of the top-level testbench
 (``tb/README.rst``) and of the flow (``runs/``).
@@ -168,3 +170,28 @@ and the run that shows it. The runs are those of the top-level testbench
        synchronous logic on its own clock. The minimum reset length counts
        these cycles.
      - Bench run ``reset_min``. Crossing check at sign-off (not run yet).
+   * - S1
+     - ``s_axis_aresetn`` arrives while a status packet is in the parser's
+       word register and the header and two beats of plane 0 behind it are
+       in the input FIFO. The parser clears ``status_error``, the FIFO
+       empties, and the plane's loss raises nothing, although the draft
+       specification said a packet still in the FIFO is cut.
+     - medium
+     - No RTL change, since the change may add no register. The
+       specification now says that a fabric reset cuts only the packet whose
+       header the parser has taken, that packets still in the FIFO are lost
+       without an error, and that the host resends from a volume start and
+       reads ``status_error`` before it sends a status packet.
+     - A stream-front simulation of the case. Bench run
+       ``status_same_cycle`` sweeps the reset over a plane's end and the
+       status packet behind it.
+   * - S2
+     - Plane 0 of a volume waits for its slot in the ring when
+       ``s_axis_aresetn`` cuts it. ``status_error`` rises only when the slot
+       frees and the parser reaches the data, over 650 ns later with
+       ``vox_ready`` low, not a few cycles after the reset.
+     - low
+     - The specification and the interface give that exception. The order
+       against packets sent after the reset holds, so a status packet still
+       comes after the error.
+     - A stream-front simulation of the case. Not in the bench.

@@ -215,11 +215,14 @@ Where requests meet
    * - a plane index repeated, below the last one, or at or above E
      - the packet is dropped with ``status_error``; the ring is unchanged.
    * - ``s_axis_aresetn`` during a plane packet
-     - the FIFO empties, the plane becomes missing, the volume finishes with
-       all its voxels, and ``status_error`` is set a few core cycles after
-       the reset reaches the core side, before any packet sent after the
-       reset is taken. A plane that the parser had already taken whole is
-       kept and sets nothing.
+     - the FIFO empties, the plane becomes missing, and the volume finishes
+       with all its voxels. If the parser had taken the plane's header,
+       ``status_error`` is set when the parser next works on the plane's
+       data (a few core cycles after the reset reaches the core side, later
+       while the header still waits for a slot, the PLL or the map engine),
+       and always before any packet sent after the reset is taken. A plane
+       that the parser had already taken whole is kept and sets nothing.
+       Packets whose header was still in the FIFO are lost and set nothing.
    * - a status packet behind a packet that sets ``status_error``
      - the status packet clears it, whatever the time between the two.
    * - a status packet ahead of a packet that sets ``status_error``

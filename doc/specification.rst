@@ -495,16 +495,20 @@ therefore cleared, and an error from a packet behind it sets the bit again.
 A status packet with data beats has the wrong length, so it is dropped and
 sets ``status_error``.
 
-A packet cut by ``s_axis_aresetn`` raises its error as soon as the cut
-reaches the parser, a few core cycles after the reset reaches the core side,
-and always before the parser takes any packet that is sent after the reset.
-A status packet sent after the reset, even as the first packet after it,
-therefore clears that error after it has been seen at the port. If the
-parser is still busy with the cut packet's header (waiting for a ring slot,
-the PLL, the map engine or the end of a volume), the error is raised when
-the parser reaches the packet's data. A packet that the parser had already
-taken whole raises nothing. One whose last beat was accepted at the port but
-is still in the input FIFO is cut, because the FIFO empties (see Resets).
+``s_axis_aresetn`` cuts only the packet that the parser has opened, whose
+header it has taken. That packet raises its error when the parser next
+works on its data, a few core cycles after the reset reaches the core side
+when the parser is reading data, or later when it is still busy with the
+header (waiting for a ring slot, the PLL, the map engine or the end of a
+volume). Either way the error comes before the parser takes any packet that
+is sent after the reset. A status packet sent after the reset, even as the
+first packet after it, therefore clears that error after it has been seen
+at the port. A packet that the parser had already taken whole raises
+nothing. Packets whose header had not reached the parser, still in the
+input FIFO or its clock crossing when the reset arrives, are emptied with
+the FIFO and raise nothing. A plane lost so is later marked missing like a
+skipped plane. After a fabric reset the host therefore resends from a volume
+start, and reads ``status_error`` before it sends a status packet.
 
 In the next-state equation of ``status_error`` an error wins over a clear
 in the same cycle. The two never meet at the ports. The parser takes one
