@@ -182,9 +182,9 @@ and the run that shows it. The runs are those of the top-level testbench
        header the parser has taken, that packets still in the FIFO are lost
        without an error, and that the host resends from a volume start and
        reads ``status_error`` before it sends a status packet.
-     - A stream-front simulation of the case. Bench run
-       ``status_same_cycle`` sweeps the reset over a plane's end and the
-       status packet behind it.
+     - Shown by a simulation of the stream front alone, which is not kept.
+       Bench run ``status_same_cycle`` sweeps the reset over a plane's end
+       and the status packet behind it, but not this case.
    * - S2
      - Plane 0 of a volume waits for its slot in the ring when
        ``s_axis_aresetn`` cuts it. ``status_error`` rises only when the slot
@@ -194,4 +194,5 @@ and the run that shows it. The runs are those of the top-level testbench
      - The specification and the interface give that exception. The order
        against packets sent after the reset holds, so a status packet still
        comes after the error.
-     - A stream-front simulation of the case. Not in the bench.
+     - Shown by a simulation of the stream front alone, which is not kept.
+       No bench run reaches it.
