@@ -14,14 +14,19 @@ document, and the function in the specification.
 
 The block is signed off: in the closing run of release 1.1 (commit
 8911c61, run record release_1_1) every level gave SIGNOFF PASS and every
-project check passed. What stays open, surviving mutants of the tests, is
-listed in the README.
+project check passed. Release 1.2 adds the status packet (specification,
+Stream packets, Status) as a functional ECO on release 1.1's routed top. Its
+ports, pins, outline, clock tree, floorplan, power grid, bumps and blocks
+are release 1.1's, so everything below holds for both releases unless it
+says otherwise (run record Release 1.2). What stays open, surviving mutants
+of the tests, is listed in the README.
 
 Hand-off views
 --------------
 
 ``make handoff`` brings every level to its final stage and collects the views
-into ``build/handoff``. ``HANDOFF_AS_BUILT=1`` takes the routed databases as
+into ``build/handoff``: release 1.2's, which are the blocks of release 1.1
+and the ECO top. ``HANDOFF_TOP=release`` collects release 1.1's top instead. ``HANDOFF_AS_BUILT=1`` takes the routed databases as
 ``build/`` holds them, without running the flow. Every view is then read back
 by a tool that uses it, and the target fails on a view that is missing or
 cannot be read.
