@@ -403,3 +403,13 @@ this file explain the runs that decided something.
      - not recorded
      - 0
      - blocks 54.16% and 59.71%
+   * - ``release_1_2``, ECO top
+     - ``scan_converter``, status packet as a functional ECO on release
+       1.1's routed top
+     - ECO placement and incremental route, views, GDS
+     - 23.7 (sign-off: 33.0)
+     - 0
+     - 6.0 (sign-off: 5.0)
+     - not recorded
+     - 0
+     - 151 cells added, 11 removed

@@ -94,12 +94,36 @@ The first runs decided those steps:
 These are our extraction's figures. The release read +23.66 ps and +6.04 ps
 of hold on the same extraction.
 
+Closing run, commit dd0821f
+---------------------------
+
+``make signoff`` with eight threads on a fresh clone of commit dd0821f, with
+an empty ``build/``, built the release's three levels from RTL, then the ECO
+top from the released top's routed database, ran sign-off on the four
+configurations in turn and the project's checks on release 1.1 and on
+release 1.2, and ended with status 0 in 120 min 8 s. The record that it
+wrote is the committed runs/signoff.csv, whose release rows did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS plane_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS map_engine: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS scan_converter: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS scan_converter-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   PASS  coverage     3 of 3 items passed, 596 s     (scan_converter-eco: lines 97.6%, branches 96.7%)
+   PASS  mutants      2 of 2 items passed, 1767 s    (96.7% overall, 85.0% in control, the release's survivors 17, 90, 99)
+   PASS  drc          3 of 3 items passed, 2191 s    (222 of 1,107 windows, 0 violations)
+   PASS  goals        9 of 9 items passed, 0 s
+
+The release levels took 7 min 53 s from RTL to the top's GDS, and the ECO
+top, from its synthesis to its views, about 1 min 30 s after that. Sign-off
+took the rest: about 67 minutes for the release levels and 40 for the ECO
+top.
+
 Result
 ------
 
-Sign-off on the ECO top (``signoff/scan_converter_eco.toml``, run with every
-check but the bench, coverage, mutants, gate simulation and DRC, on the
-working build) against the release's closing run:
+The ECO top against the release, from the two closing runs:
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +187,11 @@ Wall time
 
 From the released database, the ECO's synthesis, patch, layout, views and
 GDS took 1 min 37 s with eight threads on a loaded machine (about 45 s of
-it in the ECO stage). The release's top flow, from synthesis to GDS, took
-about 4 min 40 s in its last clean build, and every level from RTL about
-8 min. Sign-off dominates either way, about 40 minutes for the top. The
-ECO stage gives the same GDS and DEF byte for byte when it is run again.
+it in the ECO stage), and about 1 min 30 s in the closing run. The
+release's top flow, from synthesis to GDS, took 4 min 10 s there, and every
+level from RTL 7 min 53 s. Sign-off dominates either way, 40 minutes for the
+ECO top. The ECO stage gives the same GDS and DEF byte for byte when it is
+run again.
 
 Other draws of DRC and mutants
 ------------------------------
@@ -197,7 +222,7 @@ mutants in separate runs, each with its own ``--out``):
    * - ``scan_converter`` (ECO)
      - 11, 12, 13
      - 222 of 1,107 each
-     - 0 (600,810; DRC12; DRC13)
+     - 0 (600,810; 584,581; DRC13)
      - 93.3/95, 86.7/85, 93.3/90%
 
 No DRC marker outside the rules that stock blocks break was found in any

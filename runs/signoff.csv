@@ -42,3 +42,18 @@ scan_converter,setup_slack_ns,0.032394
 scan_converter,synth_cells,13284
 scan_converter,timed_endpoints,29707
 scan_converter,wire_length_um,243694
+scan_converter-eco,bench_steady_voxels_per_cycle,1
+scan_converter-eco,bench_voxels_per_cycle,0.964539
+scan_converter-eco,cell_area_um2,3148.51
+scan_converter-eco,core_area_um2,107897
+scan_converter-eco,die_area_um2,109350
+scan_converter-eco,excepted_endpoints,1033
+scan_converter-eco,exceptions,23
+scan_converter-eco,hold_slack_ns,0.004966
+scan_converter-eco,max_delays_ns,14.889
+scan_converter-eco,period_ns,8
+scan_converter-eco,power_mw,289.271
+scan_converter-eco,setup_slack_ns,0.033036
+scan_converter-eco,synth_cells,13292
+scan_converter-eco,timed_endpoints,29707
+scan_converter-eco,wire_length_um,245714

@@ -14,6 +14,59 @@ The design is described in `doc/specification.rst` (the plan of record),
 `doc/interface.rst` (ports and the outcome wherever requests meet) and
 `doc/design_review.rst`. Run records are in `runs/`.
 
+## Release 1.2
+
+Release 1.2 adds the status packet: a header-only packet of type 7 that
+clears the sticky `status_error` when the parser takes it, in stream order
+(specification, Stream packets, Status). It is made as a functional ECO on
+release 1.1's routed top, and the partitions and the map engine are release
+1.1's own layouts. Release 1.1 still builds unchanged: its RTL, testbench,
+constraints, scripts and targets are as they were, and the change lives in
+`eco/` as patches that make applies to a copy of the sources. The ECO stage
+(`flow/scan_converter/eco_functional.tcl`, with `scripts/eco_cone.py`)
+synthesizes the patched top, finds `status_error` as the only changed
+register, adds its new cone of 79 gates with 54 tap buffers and 18 repair
+buffers, removes 11 dead gates, and routes 369 nets again, while no
+released cell moves or changes size (run record `runs/release_1_2.rst`).
+
+Release 1.2 is commit dd0821f (the documents and records that follow it
+change nothing that is built). `make signoff` on a fresh clone of it, with
+an empty `build/` and eight threads, rebuilt the three release levels from
+RTL and the ECO top from them, and ended with status 0 in 120 min 8 s: SIGNOFF
+PASS on `plane_part`, `map_engine` and `scan_converter` (release 1.1) and
+on `scan_converter-eco` (release 1.2, 29 passed, with its frozen table and
+goals), and every project check passed on both releases
+(`runs/excerpts/scan_converter_eco_signoff.txt`). Release 1.2 is signed off
+at every level. `make handoff` hands off the release 1.2 views.
+
+| target | limit | release 1.2 | release 1.1 |
+|---|---|---|---|
+| top timing at SS and FF, every mode | no negative slack, no margin given away | setup +33.0 ps, hold +4.966 ps | setup +32.4 ps, hold +4.965 ps |
+| frozen layout of the released top | ports, pins, pin order, outline, clock tree, placement | kept; 11 removed gates excepted | |
+| ECO size, bounded by the patch's cone | at most 211 added, 132 removed, 0 resized, 0 moved, 740 nets rerouted | 151, 11, 0, 0, 369 | |
+| equivalence with the resynthesized patched RTL | proved | proved | |
+| static IR drop, top, VDD | 1.4% | 1.226% | 1.226% |
+| status packet runs | pass | 7 of 7, each failing on the release 1.1 parser | |
+| line and branch coverage, top | 90% | 97.6% and 96.7% | 97.6% and 96.7% |
+| DRC in three more draws of windows at every level | no violation | none | |
+| ECO wall time from the released database | | 1 min 37 s, against about 8 min for every level from RTL | |
+
+Open, in `signoff/pending` beside the rows of release 1.1 below:
+
+- surviving mutants of three more seed draws at every level (five in the
+  partition, sixteen in the map engine, fourteen at the top, none in the
+  status packet's logic). Every draw passed the mutant bars.
+- two cases of the status packet's review that no bench run reaches: a
+  fabric reset while packets still wait in the input FIFO, and a cut plane
+  that waits for its ring slot. The specification states both.
+- the status packet's seven runs are an extra bench. The mutant and
+  coverage checks count it, the release bars do not.
+
+The power figures of the documents now give both sign-off's power and the
+power under the requirements' macro assumption alone. Sign-off adds the
+assumed macro power to the SRAM Liberty's own clock power, so its figures
+count each SRAM about twice (specification, Currents).
+
 ## Release 1.1
 
 Release 1.1 is the design of commit 8911c61, handed over from its closing
@@ -124,14 +177,16 @@ Verilator, Python 3 and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, coverage and mutants at every level, model tests, the partition's flow through global placement with its checks and equivalence, and the early sign-off runs |
+| `.ci/run` | the test command: bench, coverage and mutants at every level, bench and coverage of the release 1.2 top, model tests of both releases, the partition's flow through global placement with its checks and equivalence, and the early sign-off runs |
 | `make plane_part-final`, `make map_engine-final` | a block from RTL to GDS, with its LEF, Liberty at three corners, netlist and parasitics |
 | `make scan_converter-final` | the top from RTL to GDS on the blocks' views, with its LEF, Liberty at three corners, netlist and parasitics |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points, timing views falling from SS to FF |
 | `make mutant-proofs` | equivalence proofs of the map engine's surviving mutants 21 and 3 against the RTL, with a control mutant that must differ, and the formal proofs of the clock switch's `pll_seen` mutant under the specified reset and of the input FIFO's `fabric_running` mutant under the specified clocks, each with a task that must show the difference outside them; mutant 3 gives no answer, so the target fails (`signoff/pending`) |
+| `make eco-sources`, `make eco-final` | release 1.2: the patched sources in `build/eco/src`, and the ECO top from release 1.1's routed top to GDS and views in `build/eco/scan_converter` |
+| `make eco-checks` | the project's checks with the ECO top's layout, views and RTL |
 | `make handoff` | every level's views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode), the PLL's views and a manifest in `build/handoff`, each read back; `HANDOFF_AS_BUILT=1` takes `build/` as it is |
-| `make signoff` | every level to GDS, sign-off on each (writing `runs/signoff.csv`), then the project's checks; passes only with SIGNOFF PASS at every level and every check; `RELEASE=1` runs sign-off under the release bars |
-| `signoff run signoff/NAME.toml` | sign-off of one level (`plane_part`, `map_engine`, `scan_converter`) |
+| `make signoff` | every level to GDS and the ECO top, sign-off on each level and on the ECO top (writing `runs/signoff.csv`), then the project's checks on release 1.1 and on release 1.2; passes only with SIGNOFF PASS on all four and every check; `RELEASE=1` runs sign-off under the release bars |
+| `signoff run signoff/NAME.toml` | sign-off of one level (`plane_part`, `map_engine`, `scan_converter`), or of the release 1.2 top (`scan_converter_eco`, after `make eco-final`) |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
 `build/` holds every generated file and is never committed.
