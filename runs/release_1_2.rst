@@ -222,7 +222,7 @@ mutants in separate runs, each with its own ``--out``):
    * - ``scan_converter`` (ECO)
      - 11, 12, 13
      - 222 of 1,107 each
-     - 0 (600,810; 584,581; DRC13)
+     - 0 (600,810; 584,581; 592,086)
      - 93.3/95, 86.7/85, 93.3/90%
 
 No DRC marker outside the rules that stock blocks break was found in any
