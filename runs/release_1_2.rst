@@ -120,6 +120,10 @@ top, from its synthesis to its views, about 1 min 30 s after that. Sign-off
 took the rest: about 67 minutes for the release levels and 40 for the ECO
 top.
 
+``.ci/run`` on a fresh clone of commit d368d48 with an empty ``HOME``,
+which adds the ECO top's patched sources, bench, coverage and model tests:
+12 passed, 0 failed, 19 min 50 s.
+
 Result
 ------
 
