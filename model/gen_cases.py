@@ -10,7 +10,7 @@ from pathlib import Path
 
 from host import (Grid, Scan, geometry_for, geometry_packet, kernel_packet,
                   kernel_packets, lanczos_table, linear_table, packet, plane_packet,
-                  pll_packet)
+                  pll_packet, status_packet)
 from scv_model import AZIMUTH_KERNEL, BEAMS, ELEVATION_KERNEL, PHASES, RANGE_KERNEL, SAMPLES, run
 
 CASES_DIRECTORY = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -282,6 +282,126 @@ def edges_case():
     return beats
 
 
+# Status packet cases of release 1.2. The testbench splits each stream at
+# packet numbers that the comments give, so keep the packet order.
+
+UNLISTED = packet(9, 0, [])
+
+
+def small_volume(rng, planes=3):
+    scan = Scan(sample_spacing=0.5, first_sample=20.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-4.0, plane_step=2.5, planes=planes)
+    grid = Grid(size=(8, 6, 3), origin=(-12.0, -3.0, 40.0), step=(3.0, 1.0, 8.0))
+    return geometry_for(scan, grid), [tissue_plane(rng, index) for index in range(planes)]
+
+
+def status_set_case():
+    # 0-2 kernels, 3-5 three errors, 6 status, 7 geometry, 8-10 volume
+    rng = random.Random(11)
+    geometry, planes = small_volume(rng)
+    cut_geometry = geometry_packet(geometry)[:4]
+    cut_geometry[-1] = (cut_geometry[-1][0], True)
+    beats = standard_kernels() + UNLISTED + cut_geometry + plane_packet(0, planes[0])
+    beats += status_packet()
+    return beats + geometry_packet(geometry) + volume_packets(planes)
+
+
+def status_idle_case():
+    # 0 status, 1 range kernel, 2 status, 3-4 kernels, 5 status, 6 geometry,
+    # 7 status, 8 plane 0, 9 status, 10-11 planes 1 and 2, 12 status
+    rng = random.Random(12)
+    geometry, planes = small_volume(rng)
+    kernels = standard_kernels()
+    beats = status_packet() + kernels[:129] + status_packet() + kernels[129:] + status_packet()
+    beats += geometry_packet(geometry) + status_packet()
+    beats += plane_packet(0, planes[0], volume_start=True) + status_packet()
+    beats += plane_packet(1, planes[1]) + plane_packet(2, planes[2]) + status_packet()
+    return beats
+
+
+def status_behind_case():
+    # 0-2 kernels, 3 geometry, 4-5 status then error, 6-7 error then status,
+    # 8-9 status then a PLL packet too long, 10 status, 11-12 planes 0 and 1,
+    # 13-14 status then plane 1 again, 15 plane 2
+    rng = random.Random(13)
+    geometry, planes = small_volume(rng)
+    long_pll = packet(6, 0, [9 | 1 << 8 | 1 << 12, 0])
+    beats = standard_kernels() + geometry_packet(geometry)
+    beats += status_packet() + UNLISTED
+    beats += UNLISTED + status_packet()
+    beats += status_packet() + long_pll
+    beats += status_packet()
+    beats += plane_packet(0, planes[0], volume_start=True) + plane_packet(1, planes[1])
+    beats += status_packet() + plane_packet(1, constant_plane(255))
+    return beats + plane_packet(2, planes[2])
+
+
+def status_length_case():
+    # 0-2 kernels, 3 geometry, 4 status with one data beat, 5 with two,
+    # 6 status, 7 with three data beats that look like headers, 8 status,
+    # 9-10 planes 0 and 1, 11 status with one data beat, 12 plane 2
+    rng = random.Random(14)
+    geometry, planes = small_volume(rng)
+    volume_start_header = 1 << 60 | 1 << 8
+    status_header = 7 << 60
+    beats = standard_kernels() + geometry_packet(geometry)
+    beats += status_packet([0])
+    beats += status_packet([status_header, status_header])
+    beats += status_packet()
+    beats += status_packet([volume_start_header, 0x0123_4567_89AB_CDEF, status_header])
+    beats += status_packet()
+    beats += plane_packet(0, planes[0], volume_start=True) + plane_packet(1, planes[1])
+    beats += status_packet([status_header])
+    return beats + plane_packet(2, planes[2])
+
+
+def status_volume_case():
+    # 0-2 kernels, 3 geometry, 4-6 planes 0 to 2, 7 plane 1 again, 8 status,
+    # 9 plane 3, 10 status, 11 plane 4, 12 geometry of volume 1, 13 status,
+    # 14-15 planes 5 and 6, 16 status, 17 plane 7, 18 status, 19 range kernel,
+    # 20 status, 21-22 kernels, 23 status, 24 plane 0 of volume 1, 25 status,
+    # 26-28 planes 1 to 3, 29 status
+    rng = random.Random(15)
+    scan = Scan(sample_spacing=0.45, first_sample=30.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-10.0, plane_step=2.5, planes=8)
+    grid = Grid(size=(24, 20, 6), origin=(-30.0, -11.5, 60.0), step=(2.5, 23.0 / 19, 3.0))
+    first = [tissue_plane(rng, index) for index in range(8)]
+    scan_b = Scan(sample_spacing=0.4, first_sample=5.0, first_beam=-20.0, beam_step=0.6,
+                  first_plane=-6.0, plane_step=3.0, planes=4)
+    grid_b = Grid(size=(12, 10, 3), origin=(-12.0, -6.0, 30.0), step=(2.0, 1.4, 5.0))
+    second = [smooth_plane(rng, index) for index in range(4)]
+
+    beats = standard_kernels() + geometry_packet(geometry_for(scan, grid))
+    beats += volume_packets(first[:3])
+    beats += plane_packet(1, constant_plane(255)) + status_packet()
+    beats += plane_packet(3, first[3]) + status_packet() + plane_packet(4, first[4])
+    beats += geometry_packet(geometry_for(scan_b, grid_b)) + status_packet()
+    beats += plane_packet(5, first[5]) + plane_packet(6, first[6]) + status_packet()
+    beats += plane_packet(7, first[7]) + status_packet()
+    beats += kernel_packet(RANGE_KERNEL, linear_table()) + status_packet()
+    beats += kernel_packet(AZIMUTH_KERNEL, lanczos_table(0.6))
+    beats += kernel_packet(ELEVATION_KERNEL, lanczos_table(1.0)) + status_packet()
+    beats += plane_packet(0, second[0], volume_start=True) + status_packet()
+    for index in range(1, 4):
+        beats += plane_packet(index, second[index])
+    return beats + status_packet()
+
+
+def status_sweep_case():
+    # 0-2 kernels, 3 plane 0 of a one-voxel volume of the reset geometry,
+    # all zero so that it gives the same voxel whole or missing, 4 status
+    beats = standard_kernels() + plane_packet(0, constant_plane(0), volume_start=True)
+    return beats + status_packet()
+
+
+def status_reset_case():
+    # 0 error, 1 status, 2-4 kernels, 5 geometry, 6-8 volume
+    rng = random.Random(16)
+    geometry, planes = small_volume(rng)
+    beats = UNLISTED + status_packet() + standard_kernels()
+    return beats + geometry_packet(geometry) + volume_packets(planes)
+
+
 CASES = {
     "restart": restart_case,
     "edges": edges_case,
@@ -289,6 +409,13 @@ CASES = {
     "config": config_case,
     "steady": steady_case,
     "workload": workload_case,
+    "status_set": status_set_case,
+    "status_idle": status_idle_case,
+    "status_behind": status_behind_case,
+    "status_length": status_length_case,
+    "status_volume": status_volume_case,
+    "status_sweep": status_sweep_case,
+    "status_reset": status_reset_case,
 }
 
 

@@ -4,7 +4,7 @@ import math
 from dataclasses import dataclass
 
 from scv_model import (AZIMUTH_KERNEL, BEAMS, ELEVATION_KERNEL, GEOMETRY, PHASES,
-                       PLANE, PLL_SETTINGS, RANGE_KERNEL, SAMPLES, Geometry)
+                       PLANE, PLL_SETTINGS, RANGE_KERNEL, SAMPLES, STATUS, Geometry)
 
 MASK64 = (1 << 64) - 1
 
@@ -100,6 +100,10 @@ def kernel_packets(range_table, azimuth_table, elevation_table):
 
 def pll_packet(fb_div, ref_div, out_div):
     return packet(PLL_SETTINGS, 0, [fb_div | ref_div << 8 | out_div << 12])
+
+
+def status_packet(words=()):
+    return packet(STATUS, 0, list(words))
 
 
 # Kernel tables

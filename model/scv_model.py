@@ -11,6 +11,7 @@ RANGE_KERNEL = 3
 AZIMUTH_KERNEL = 4
 ELEVATION_KERNEL = 5
 PLL_SETTINGS = 6
+STATUS = 7
 
 DATA_BEATS = {
     PLANE: 1024,
@@ -19,6 +20,7 @@ DATA_BEATS = {
     AZIMUTH_KERNEL: 128,
     ELEVATION_KERNEL: 128,
     PLL_SETTINGS: 1,
+    STATUS: 0,
 }
 KERNEL_TYPES = (RANGE_KERNEL, AZIMUTH_KERNEL, ELEVATION_KERNEL)
 
@@ -304,6 +306,8 @@ class ScanConverter:
             self.pending_geometry = decode_geometry(data)
         elif kind == PLL_SETTINGS:
             self.pending_pll = decode_pll_settings(data[0])
+        elif kind == STATUS:
+            self.status_error = False
 
     def start_volume(self):
         self.close_volume()

@@ -163,6 +163,60 @@ def test_dropped_packets_leave_no_trace():
     assert status_error == 1
 
 
+# Status packets
+
+def test_status_packet_clears_errors_ahead_and_not_behind():
+    planes = [gen_cases.constant_plane(value) for value in (90, 160, 220)]
+    volume = [host.plane_packet(index, plane, index == 0) for index, plane in enumerate(planes)]
+    unlisted = host.packet(9, 0, [])
+
+    _, error_ahead = model.run(small_stream([unlisted, host.status_packet()] + volume))
+    _, error_behind = model.run(small_stream([host.status_packet(), unlisted] + volume))
+    _, error_both = model.run(small_stream([unlisted, host.status_packet(), unlisted] + volume))
+    _, error_none = model.run(small_stream([host.status_packet()] + volume))
+    assert (error_ahead, error_behind, error_both, error_none) == (0, 1, 1, 0)
+
+
+def test_status_packet_with_data_beats_is_dropped_with_error():
+    planes = [gen_cases.constant_plane(value) for value in (90, 160, 220)]
+    volume = [host.plane_packet(index, plane, index == 0) for index, plane in enumerate(planes)]
+    reference, _ = model.run(small_stream(volume))
+
+    # a data beat that looks like a volume start header is not taken as one
+    long_status = host.status_packet([1 << 60 | 1 << 8])
+    voxels, status_error = model.run(small_stream([host.status_packet(), long_status] + volume))
+    assert voxels == reference
+    assert status_error == 1
+
+
+def test_status_packets_leave_volumes_unchanged():
+    planes = [gen_cases.constant_plane(value) for value in (90, 160, 220)]
+    volume = [host.plane_packet(index, plane, index == 0) for index, plane in enumerate(planes)]
+    reference, _ = model.run(small_stream(volume + volume))
+
+    # a status packet ahead of every packet, in the volumes and between them
+    kernels = gen_cases.standard_kernels()
+    beats = []
+    for start in range(0, len(kernels), 129):
+        beats += host.status_packet() + kernels[start:start + 129]
+    mixed = []
+    for packet in volume + volume:
+        mixed += [host.status_packet(), packet]
+    voxels, status_error = model.run(small_stream(mixed, kernels=beats))
+    assert voxels == reference
+    assert status_error == 0
+
+
+def test_release_cases_unchanged_by_status_packets(tmp_path):
+    release = ["restart", "edges", "malformed", "config", "steady", "workload"]
+    assert gen_cases.main(["--out", str(tmp_path)] + release) == 0
+    committed = ROOT / "tests" / "cases"
+    names = sorted(path.name for path in tmp_path.iterdir())
+    _, mismatch, errors = filecmp.cmpfiles(tmp_path, committed, names, shallow=False)
+    assert len(names) == 3 * len(release)
+    assert mismatch == [] and errors == []
+
+
 # Host side
 
 def test_kernel_tables_sum_to_one():
