@@ -1,8 +1,10 @@
-# Release 1.2: the status packet as a functional ECO on the released top
+# A functional ECO on the released top
 #
-# The release's sources stay as they are. The patches in eco/ are applied to
-# a copy under build/eco/src, which the ECO's synthesis, bench and sign-off
-# read. The layout starts from the released top's routed database.
+# The release's sources stay as they are. An ECO's patches, in eco/, are
+# applied to a copy under build/eco/src, which its synthesis, bench and
+# sign-off read. Its layout stage, a script on the released top's routed
+# database that writes build/eco/scan_converter/6_eco.odb and .spef, and its
+# sign-off configuration belong to the ECO itself.
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -10,7 +12,7 @@ ECO_TOP := $(ECO_DIR)/scan_converter
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests model designs
 # Cases that the patched model writes for the ECO's own tests
-ECO_CASES ?= status_set status_idle status_behind status_length status_volume status_sweep status_reset
+ECO_CASES ?=
 
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_DIR)/design.json
@@ -45,14 +47,6 @@ $(ECO_TOP)/stamps/patch: FORCE $(ECO_TOP)/1_synth.v $(ECO_TOP)/routed.v
 $(ECO_TOP)/patch.tcl: $(ECO_TOP)/stamps/patch
 	$(PYTHON) scripts/eco_cone.py $(TOP_DIR)/1_synth.v $(ECO_TOP)/1_synth.v $(ECO_TOP)/routed.v \
 	  $(ECO_LIBERTY_DIR) $@ $(ECO_TOP)/cone.txt
-
-# The ECO on the routed database
-.PHONY: eco-layout
-eco-layout: $(ECO_TOP)/6_eco.odb
-$(ECO_TOP)/stamps/layout: FORCE $(ECO_TOP)/patch.tcl $(TOP_DIR)/6_eco.odb
-	$(call stamp,$(ECO_TOP)/patch.tcl $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SETUP) flow/scan_converter/eco_functional.tcl)
-$(ECO_TOP)/6_eco.odb: $(ECO_TOP)/stamps/layout
-	$(LAYOUT) flow/scan_converter/eco_functional.tcl > $(@D)/6_eco.log 2>&1 || (tail -20 $(@D)/6_eco.log; false)
 
 # Views of the ECO top, one corner a session, and the GDS with the released
 # blocks merged in

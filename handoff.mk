@@ -4,9 +4,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LEVELS := plane_part map_engine scan_converter
 handoff_modes = $(shell $(PYTHON) scripts/handoff.py modes $(1))
 
-# Release 1.2 hands off the released blocks with the ECO top (eco.mk).
-# HANDOFF_TOP=release hands off release 1.1's top instead.
-HANDOFF_TOP ?= eco
+# HANDOFF_TOP=eco hands off the released blocks with an ECO's top (eco.mk).
+HANDOFF_TOP ?= release
 handoff_top_final = $(if $(filter eco,$(HANDOFF_TOP)),eco-final,scan_converter-final)
 handoff handoff-check: export LEVEL_DIR_scan_converter = $(if $(filter eco,$(HANDOFF_TOP)),$(ECO_TOP),$(BUILD)/scan_converter)
 
