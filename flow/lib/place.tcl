@@ -9,6 +9,10 @@ global_placement -timing_driven -density $place_density
 source flow/scan/stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 detailed_placement
+
+# Spare groups beside the legal logic, then their own legalization
+source flow/lib/spares.tcl
+detailed_placement
 save_stage $level 3_gplace 1
 
 # Electrical repair

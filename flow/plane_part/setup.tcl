@@ -32,6 +32,31 @@ set scan_route across
 # Placement
 set place_density 0.70
 
+# Spares
+# A group on every 30 um square of logic, and one more for any logic cell
+# over 16 um from every group, leave 9 um of the 25 um reach for the moves
+# of legalization and repair: at 20 um a repair inverter at the top ended
+# 26.2 um from its group. Each flop takes the block's clock ahead of its
+# clock gates.
+set spare_group {
+  inv INVx2 2
+  buf BUFx2 2
+  nand2 NAND2x1 2
+  nor2 NOR2x1 2
+  aoi22 AOI22x1 1
+  oai22 OAI22x1 1
+  xor2 XOR2x1 1
+  xnor2 XNOR2x1 1
+  dff DFFHQNx1 2
+}
+set spare_ties {tiehi TIEHIx1 tielo TIELOx1}
+set spare_tied_high {buf nand2 aoi22 xnor2}
+set spare_pitch 30.0
+set spare_fill_distance 16.0
+set spare_clock {port clk}
+set spare_clear {}
+set spare_regions_kept_clear {}
+
 # Clock tree
 # SLVT buffers keep the insertion delay short, because the 5% derates on the
 # tree come off every port budget twice, once for setup and once for hold.

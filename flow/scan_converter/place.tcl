@@ -18,6 +18,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 detailed_placement
+
+# Spare groups beside the legal logic, then their own legalization
+set spare_clear [list [trunk_corridor]]
+source flow/lib/spares.tcl
+detailed_placement
 save_stage scan_converter 3_gplace 1
 
 # Electrical repair

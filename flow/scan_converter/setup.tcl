@@ -98,6 +98,39 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.60
 
+# Spares
+# The same groups as in the blocks. Each flop takes the core clock after
+# the static mux, which every ungated register of the top shares. The clock
+# trunk's corridor, the vertical channel between the partitions from the
+# core's south edge up to the PLL's keep-out, stays clear of groups, with
+# the root's region in it. Its box follows the partitions' places.
+set spare_group {
+  inv INVx2 2
+  buf BUFx2 2
+  nand2 NAND2x1 2
+  nor2 NOR2x1 2
+  aoi22 AOI22x1 1
+  oai22 OAI22x1 1
+  xor2 XOR2x1 1
+  xnor2 XNOR2x1 1
+  dff DFFHQNx1 2
+}
+set spare_ties {tiehi TIEHIx1 tielo TIELOx1}
+set spare_tied_high {buf nand2 aoi22 xnor2}
+set spare_pitch 30.0
+set spare_fill_distance 16.0
+set spare_clock {pin u_clock_mux.u_cell Y}
+set spare_regions_kept_clear {clock_root}
+proc trunk_corridor {} {
+  set block [ord::get_db_block]
+  set west [[$block findInst u_plane0] getBBox]
+  set east [[$block findInst u_plane1] getBBox]
+  set pll [[$block findInst u_pll] getBBox]
+  set core [$block getCoreArea]
+  list [dbu_to_um [$west xMax]] [dbu_to_um [$core yMin]] [dbu_to_um [$east xMin]] \
+    [expr {[dbu_to_um [$pll yMin]] - $::pll_halo}]
+}
+
 # Clock tree
 # The same SLVT buffers as in the blocks, whose views already count their
 # own trees, so that the top's share of each boundary path stays short.
