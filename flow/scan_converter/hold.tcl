@@ -143,7 +143,20 @@ switch $step {
     # faster flavour of its register, whose hold time is shorter (on the
     # closing layout, 2.8 ps at FF from R to SL at the voxel port). Ends
     # between registers keep theirs, since a faster register would take
-    # hold from the scan path that it launches.
+    # hold from the scan path that it launches. The faster register's own
+    # scan input can need more hold: on one layout a swap to SL took a
+    # synchronizer's SI from above the aim to -6.3 ps, so a swap that takes
+    # another data pin of the register under the aim, or lower than it
+    # was, is undone.
+    proc other_data_slacks {cell endpoint} {
+      set slacks {}
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_full_name $pin] eq [get_full_name $endpoint] || [get_property $pin is_register_clock]} continue
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value]} { lappend slacks [get_full_name $pin] $value }
+      }
+      return $slacks
+    }
     timing_modes $modes {
       foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_aim] {
         set endpoint [get_property $path endpoint]
@@ -153,11 +166,21 @@ switch $step {
         if {![get_property $cell is_sequential]} continue
         if {![regexp {^(.*)_(R|L)$} [get_property $cell ref_name] -> base flavour]} continue
         set faster ${base}_[lindex $flavours [expr {[lsearch $flavours $flavour] - 1}]]
+        set original [get_property $cell ref_name]
+        set before [other_data_slacks $cell $endpoint]
         replace_cell $cell $faster
-        if {[get_property $endpoint slack_min] < $hold_aim && $flavour eq "L"} continue
-        if {[get_property $endpoint slack_min] < $hold_aim} {
+        if {[get_property $endpoint slack_min] < $hold_aim && $flavour eq "R"} {
           replace_cell $cell ${base}_SL
           set faster ${base}_SL
+        }
+        set undone 0
+        foreach {pin value} [other_data_slacks $cell $endpoint] {
+          if {[dict exists $before $pin] && $value < min($hold_aim, [dict get $before $pin])} { set undone 1 }
+        }
+        if {$undone} {
+          replace_cell $cell $original
+          puts "swap undone: [get_full_name $cell] keeps $original"
+          continue
         }
         lappend swapped "$mode [get_full_name $cell] $faster"
       }
