@@ -14,9 +14,9 @@ MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_
 level_dir = $(or $(LEVEL_DIR_$(1)),$(BUILD)/$(1))
 
 .PHONY: power-sources-check checks view-corner-check reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
-  utilization-check clock-slew-check
+  utilization-check clock-slew-check spare-reach-check
 checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
-  utilization-check clock-slew-check power-sources-check view-corner-check
+  utilization-check clock-slew-check power-sources-check view-corner-check spare-reach-check
 
 # The sign-off settings carry the feed points that the top floorplan wrote
 power-sources-check: $(BUILD)/scan_converter/2_floorplan.odb
@@ -201,6 +201,18 @@ $(SLEW_DIR)/%.log: FORCE
 	  DB=$(call level_dir,$(slew_level))/6_eco.odb SPEF=$(call level_dir,$(slew_level))/6_eco.spef \
 	  THREADS=1 REPORT_DIR=$(@D) timeout 900 $(LAYOUT) scripts/clock_slew.tcl > $@ 2>&1 && \
 	  grep -Eq '^clock slew $(subst ., ,$*): .*(PASS|no limit at [a-z]+)$$' $@
+
+# Spare groups of each routed level: reach from the logic cells, ties, open
+# outputs and the clock source of every spare flop. The log keeps the clock
+# listing.
+spare_lefs = macros/imaging_pll.lef $(call block_lef,plane_part) $(call block_lef,map_engine)
+
+spare-reach-check:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/spare_reach.py $(foreach level,$(CHECK_LEVELS),$(level)=$(call level_dir,$(level))/final.def) \
+	  --lef $(spare_lefs) > $(CHECK_DIR)/spare_reach.log; status=$$?; \
+	  grep -v '^pass  [a-z_]*: spare_g[0-9]*_dff_[0-9] clock ' $(CHECK_DIR)/spare_reach.log; \
+	  test $$status = 0
 
 # Equivalence proofs of surviving mutants, outside make checks: one gives no
 # answer within its budget, which fails, and stays listed in signoff/pending

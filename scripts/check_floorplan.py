@@ -212,6 +212,7 @@ def main():
 
     # Utilization: cells, taps and macros over the core
     used = 0.0
+    spare_area = 0.0
     macros = []
     cells = []
     for name, (master, x, y, orientation) in design["components"].items():
@@ -224,6 +225,8 @@ def main():
         if master.startswith(("FILLER", "DECAP")):
             continue
         used += width * height
+        if name.startswith("spare_"):
+            spare_area += width * height
         if x is None:
             report.check(False, f"{name} is not placed")
             continue
@@ -234,12 +237,15 @@ def main():
             cells.append((name, master, box))
     # The core is sized for the routed area, so the placed design stands
     # below the target by the growth that the tree and repair still add.
+    # The spare groups come after the core is sized, on top of that plan.
     utilization = used / core_area
     growth = float(settings.get("routed_growth", "nan"))
-    planned = wanted / growth
+    spare_share = spare_area / core_area
+    planned = wanted / growth + spare_share
     report.check(abs(utilization - planned) <= UTILIZATION_TOLERANCE,
                  f"utilization {100 * utilization:.1f}% is within {100 * UTILIZATION_TOLERANCE:.0f} points of the planned "
-                 f"{100 * planned:.1f}% before the tree and repair ({100 * wanted:.0f}% routed)")
+                 f"{100 * planned:.1f}% before the tree and repair ({100 * wanted:.0f}% routed, "
+                 f"spares {100 * spare_share:.2f}%)")
 
     # Macros: count, legal place, orientation with pins toward the middle
     counts = defaultdict(int)
@@ -320,7 +326,9 @@ def main():
     for net, connections in pins_on_net.items():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
-    scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDF")}
+    flops = {name: master for name, (master, *_rest) in design["components"].items() if master.startswith(("DFF", "SDF"))}
+    spare_flops = {name for name in flops if name.startswith("spare_")}
+    scan_flops = {name for name, master in flops.items() if master.startswith("SDF") and name not in spare_flops}
     chained = set()
     chains = 0
     masters = {name: component[0] for name, component in design["components"].items()}
@@ -343,8 +351,15 @@ def main():
         chains += 1 if length > 0 and reaches else 0
     report.check(chains == target["chains"], f"{chains} scan chains, {target['chains']} wanted")
     report.check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
-    plain_flops = [name for name, (master, *_rest) in design["components"].items() if re.match(r"DFF[HL]Q", master)]
-    report.check(not plain_flops, f"no flop left without scan ({len(plain_flops)} found)")
+
+    # Spare flops are plain and stay off the chains. Every other flop must
+    # be a scan flop on a chain.
+    chained_spares = sorted(chained & spare_flops)
+    report.check(not chained_spares, f"{len(spare_flops)} spare flops counted apart, none on a chain "
+                 f"({len(chained_spares)} found{', such as ' + chained_spares[0] if chained_spares else ''})")
+    plain_flops = sorted(name for name, master in flops.items() if master.startswith("DFF") and name not in spare_flops)
+    report.check(not plain_flops, f"no flop left without scan besides the spares ({len(plain_flops)} found"
+                 f"{', such as ' + plain_flops[0] if plain_flops else ''})")
 
     print(f"{arguments.level}: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0

@@ -7,14 +7,17 @@ import os
 import re
 import sys
 
-# Levels: top module, clock inputs, inputs held high in shift, chain count
+# Levels: top module, clock inputs, inputs held high in shift, chain count,
+# and the masters of flops that stand off the chains by design (the top's
+# reset synchronizers and clock switch enables)
 LEVELS = {
-    "plane_part": {"clocks": ["clk"], "high": ["scan_en", "rst_n"], "chains": 2},
-    "map_engine": {"clocks": ["clk"], "high": ["scan_en", "rst_n"], "chains": 2},
+    "plane_part": {"clocks": ["clk"], "high": ["scan_en", "rst_n"], "chains": 2, "unscanned": None},
+    "map_engine": {"clocks": ["clk"], "high": ["scan_en", "rst_n"], "chains": 2, "unscanned": None},
     "scan_converter": {
         "clocks": ["ref_clk", "s_axis_aclk"],
         "high": ["scan_mode", "scan_en", "rst_n", "s_axis_aresetn"],
         "chains": 14,
+        "unscanned": re.compile(r"^DFFASRHQNx1_ASAP7_75t_\w+$"),
     },
 }
 
@@ -33,6 +36,8 @@ FLAVOURS = ["R", "L", "SL"]
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+FLOP = re.compile(r"^(ASYNC_)?(DFF|SDF)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^spare_")
 
 
 class NetlistError(Exception):
@@ -316,14 +321,15 @@ class Design:
             net = output[0]
             inverted = not inverted
 
-    def scan_flops(self, path=None):
+    def flops(self, path=None):
+        """Every flop of the hierarchy, as (path name, master)."""
         path = path or ((None, self.top),)
         module = self.modules[path[-1][1]]
         for master, instance, pins in module.instances:
             if master in self.modules:
-                yield from self.scan_flops(path + ((instance, master),))
-            elif SCAN_FLOP.match(master):
-                yield "/".join([step[0] for step in path[1:]] + [instance])
+                yield from self.flops(path + ((instance, master),))
+            elif FLOP.match(master):
+                yield "/".join([step[0] for step in path[1:]] + [instance]), master
 
 
 # Cell models for the run
@@ -423,7 +429,22 @@ def prepare(arguments):
     if width != config["chains"]:
         raise NetlistError(f"{arguments.level} has {width} scan inputs, the specification gives {config['chains']}")
 
-    all_flops = list(design.scan_flops())
+    # Flops by kind. Spares are counted apart, and so are the flops that the
+    # level keeps off its chains by design.
+    spare_flops = []
+    unscanned_flops = []
+    plain_flops = []
+    all_flops = []
+    for flop, master in design.flops():
+        if SPARE.match(flop.split("/")[-1]):
+            spare_flops.append(flop)
+        elif SCAN_FLOP.match(master):
+            all_flops.append(flop)
+        elif config["unscanned"] and config["unscanned"].match(master):
+            unscanned_flops.append(flop)
+        else:
+            plain_flops.append(flop)
+
     chains = []
     on_chain = set()
     for chain in range(config["chains"]):
@@ -436,6 +457,7 @@ def prepare(arguments):
             chains.append({"chain": chain, "error": str(error)})
             on_chain.update(getattr(error, "flops", []))
     off_chain = [flop for flop in all_flops if flop not in on_chain]
+    spares_on_chain = [flop for flop in spare_flops if flop in on_chain]
     longest = max([item.get("flops", 0) for item in chains] + [len(all_flops) // max(1, config["chains"])])
     cycles = longest + EXTRA_CYCLES
 
@@ -449,6 +471,9 @@ def prepare(arguments):
     with open(os.path.join(arguments.out, "chains.json"), "w") as handle:
         json.dump({"level": arguments.level, "netlists": arguments.netlists, "scan_flops": len(all_flops),
                    "off_chain": off_chain[:20], "off_chain_count": len(off_chain), "cycles": cycles,
+                   "plain_flops": plain_flops[:20], "plain_flop_count": len(plain_flops),
+                   "spare_flops": len(spare_flops), "spares_on_chain": spares_on_chain[:20],
+                   "unscanned_flops": len(unscanned_flops),
                    "chains": chains}, handle, indent=1)
     for item in chains:
         if "error" in item:
@@ -457,6 +482,8 @@ def prepare(arguments):
             print(f"trace  chain {item['chain']}: {item['flops']} flops, "
                   f"{'inverted' if item['inverted'] else 'not inverted'}")
     print(f"trace  {len(all_flops)} scan flops, {len(off_chain)} on no chain, {cycles} shift cycles")
+    print(f"trace  {len(spare_flops)} spare flops, {len(unscanned_flops)} reset and clock switch flops, "
+          f"{len(plain_flops)} other flops without scan")
     return 0
 
 
@@ -509,6 +536,16 @@ def judge(arguments):
         print(f"FAIL  {record['off_chain_count']} scan flops on no chain, for example "
               f"{', '.join(record['off_chain'][:3])}")
         failures += 1
+    if record["plain_flop_count"]:
+        print(f"FAIL  {record['plain_flop_count']} flops without scan besides the spares, for example "
+              f"{', '.join(record['plain_flops'][:3])}")
+        failures += 1
+    chained_spares = record["spares_on_chain"]
+    print(f"{'FAIL' if chained_spares else 'pass'}  {record['spare_flops']} spare flops counted apart, "
+          f"{len(chained_spares)} on a chain{', for example ' + ', '.join(chained_spares[:3]) if chained_spares else ''}")
+    failures += 1 if chained_spares else 0
+    if record["unscanned_flops"]:
+        print(f"pass  {record['unscanned_flops']} reset and clock switch flops off the chains by design")
     print(f"scan flush {record['level']} {'PASS' if failures == 0 else 'FAIL'}: "
           f"{chains} chains, {record['scan_flops']} scan flops")
     return 1 if failures else 0
