@@ -94,13 +94,15 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 	$(LAYOUT) flow/scan_converter/detail.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; false)
 
 # Timing ECO on the routed top, as for the blocks, then hold swaps timed one
-# corner a session (hold.tcl), and a check of each corner alone
+# corner a session (hold.tcl), buffers at output ports still short of hold
+# at FF (port_hold.tcl), and a check of each corner alone
 $(TOP_DIR)/stamps/eco: FORCE $(TOP_DIR)/5_route.odb
-	$(call stamp,$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_SETUP) flow/scan_converter/hold.tcl)
+	$(call stamp,$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_SETUP) flow/scan_converter/hold.tcl flow/scan_converter/port_hold.tcl)
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/eco
 	LEVEL=scan_converter $(LAYOUT) flow/lib/eco.tcl > $(@D)/6_eco.log 2>&1 || (tail -20 $(@D)/6_eco.log; false)
 	STEP=setup CORNERS=slow $(LAYOUT) flow/scan_converter/hold.tcl > $(@D)/6_hold_setup.log 2>&1 || (tail -20 $(@D)/6_hold_setup.log; false)
 	STEP=hold CORNERS=fast $(LAYOUT) flow/scan_converter/hold.tcl > $(@D)/6_hold.log 2>&1 || (tail -20 $(@D)/6_hold.log; false)
+	CORNERS=fast $(LAYOUT) flow/scan_converter/port_hold.tcl > $(@D)/6_port_hold.log 2>&1 || (tail -20 $(@D)/6_port_hold.log; false)
 	STEP=check CORNERS=slow $(LAYOUT) flow/scan_converter/hold.tcl > $(@D)/6_hold_check_slow.log 2>&1 || (tail -20 $(@D)/6_hold_check_slow.log; false)
 	STEP=check CORNERS=fast $(LAYOUT) flow/scan_converter/hold.tcl > $(@D)/6_hold_check_fast.log 2>&1 || (tail -20 $(@D)/6_hold_check_fast.log; false)
 
