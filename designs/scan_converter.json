@@ -74,14 +74,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=steady",
+      "+test=steady,status_set,status_idle,status_behind,status_length",
       "+test=backpressure +seed=1",
       "+test=config",
-      "+test=malformed",
-      "+test=edges",
+      "+test=malformed,status_volume",
+      "+test=edges,port_fill",
       "+test=bypass",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_core,status_reset",
+      "+test=reset_fabric,status_same_cycle,status_lost,status_slot",
       "+test=reset_min",
       "+test=soak +seed=2",
       "+test=soak +seed=3"

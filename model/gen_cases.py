@@ -274,6 +274,19 @@ def edges_case():
                  Grid(size=(3, 3, 1), origin=(-3.0, -0.5, 40.0), step=(3.0, 0.5, 0.0))):
         beats += geometry_packet(geometry_for(small, grid)) + volume_packets([smooth_plane(rng, 0)])
     beats += kernel_packets(linear_table(), lanczos_table(0.6), lanczos_table(1.0))
+
+    # 200 rows in two z. The far z comes first and ends in cell 1 of three,
+    # so its table entry must say done (next row 200) when cell 2 visits it
+    # before the near z, which ends the volume. The volume starts at plane 1
+    # with the ring empty after the kernel load, so plane 0 is marked missing
+    # in the cycle after the geometry is written.
+    scan = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-4.0, plane_step=2.5, planes=3)
+    grid = Grid(size=(1, 200, 2), origin=(1.0, -3.0, 60.0), step=(0.0, 3.9 / 199, -40.0))
+    beats += geometry_packet(geometry_for(scan, grid))
+    beats += plane_packet(1, smooth_plane(rng, 1), volume_start=True)
+    beats += plane_packet(2, tissue_plane(rng, 2))
+
     scan = Scan(sample_spacing=0.5, first_sample=15.0, first_beam=-31.5, beam_step=1.0,
                 first_plane=-3.0, plane_step=3.0, planes=2)
     grid = Grid(size=(6, 4, 2), origin=(-9.0, -1.5, 35.0), step=(3.5, 1.0, 8.0))
@@ -282,8 +295,8 @@ def edges_case():
     return beats
 
 
-# Status packet cases of release 1.2. The testbench splits each stream at
-# packet numbers that the comments give, so keep the packet order.
+# Status packet cases. The testbench splits each stream at packet numbers
+# that the comments give, so keep the packet order.
 
 UNLISTED = packet(9, 0, [])
 
@@ -402,6 +415,41 @@ def status_reset_case():
     return beats + geometry_packet(geometry) + volume_packets(planes)
 
 
+def port_fill_case():
+    # One plane of 2,304 voxels, enough for a stall at every entry of the
+    # output FIFO
+    rng = random.Random(18)
+    scan = Scan(sample_spacing=0.5, first_sample=10.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-2.0, plane_step=4.0, planes=1)
+    grid = Grid(size=(48, 48, 1), origin=(-20.0, -1.0, 40.0), step=(40 / 47, 2 / 47, 0.0))
+    return standard_kernels() + geometry_packet(geometry_for(scan, grid)) + volume_packets([tissue_plane(rng, 0)])
+
+
+def status_lost_case():
+    # 0-2 kernels, 3 error, 4 status, 5 plane 0 of a one-voxel volume of the
+    # reset geometry, all zero, 6 status
+    beats = standard_kernels() + UNLISTED + status_packet()
+    return beats + plane_packet(0, constant_plane(0), volume_start=True) + status_packet()
+
+
+def status_slot_case():
+    # 0-2 kernels, 3 geometry, 4-6 volume A, 7 plane 0 of volume B with eight
+    # data beats, 8 status, 9-10 planes 1 and 2 of volume B. The testbench
+    # cuts packet 7 with s_axis_aresetn before its last beat, which the model
+    # sees as a short plane.
+    rng = random.Random(17)
+    scan = Scan(sample_spacing=0.5, first_sample=20.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-4.0, plane_step=2.5, planes=3)
+    grid = Grid(size=(32, 8, 3), origin=(-12.0, -3.0, 40.0), step=(0.75, 0.75, 8.0))
+    first = [tissue_plane(rng, index) for index in range(3)]
+    second = [smooth_plane(rng, index) for index in range(3)]
+    cut = plane_packet(0, second[0], volume_start=True)[:9]
+    cut[-1] = (cut[-1][0], True)
+    beats = standard_kernels() + geometry_packet(geometry_for(scan, grid)) + volume_packets(first)
+    beats += cut + status_packet()
+    return beats + plane_packet(1, second[1]) + plane_packet(2, second[2])
+
+
 CASES = {
     "restart": restart_case,
     "edges": edges_case,
@@ -416,6 +464,9 @@ CASES = {
     "status_volume": status_volume_case,
     "status_sweep": status_sweep_case,
     "status_reset": status_reset_case,
+    "status_lost": status_lost_case,
+    "status_slot": status_slot_case,
+    "port_fill": port_fill_case,
 }
 
 

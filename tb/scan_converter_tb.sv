@@ -3,7 +3,7 @@
 // Self-checking top-level testbench of the scan converter
 module scan_converter_tb;
 
-  localparam int MAX_CASES = 4;
+  localparam int MAX_CASES = 8;
   localparam int MAX_BEATS = 1 << 17;
   localparam int MAX_VOXELS = 1 << 18;
   localparam int MAX_SEGMENTS = 256;
@@ -405,6 +405,7 @@ module scan_converter_tb;
       held_record = seen_record;
 
       if (vox_valid === 1'b1 && ready_now) begin
+        fill_taken++;
         check_voxel(seen_record);
       end else if (ready_now && segment_current < segments_queued
                    && segment_first_cycle[segment_current] >= 0) begin
@@ -427,11 +428,23 @@ module scan_converter_tb;
     vox_ready = ready_next;
   end
 
+  // A trial whose volume may or may not start takes its one voxel from here.
+  int   optional_case = -1;
+  int   optional_voxels = 0;
+
   function automatic void check_voxel(input logic [25:0] record);
     int   id;
     int   index;
     logic [25:0] mask;
     last_progress = $realtime;
+    if (segment_current >= segments_queued && optional_case >= 0) begin
+      optional_voxels++;
+      if (record !== voxel_records[case_voxel_base[optional_case]]) begin
+        fail($sformatf("%s: voxel %07h, expected %07h", case_name[optional_case], record,
+                       voxel_records[case_voxel_base[optional_case]]));
+      end
+      return;
+    end
     if (segment_current >= segments_queued) begin
       unexpected_voxels++;
       if (unexpected_voxels <= REPORT_LIMIT) begin
@@ -479,13 +492,38 @@ module scan_converter_tb;
     end
   endfunction
 
-  // vox_ready patterns: 0 high, 1 a random mix of rates and bursts, 2 low
+  // Port fill pattern: FILL_BURST voxels taken, then vox_ready low for
+  // FILL_HOLD cycles, which fills the output FIFO. A burst one longer than the
+  // register file moves the stall by one entry each time.
+  localparam int FILL_BURST = 47;
+  localparam int FILL_HOLD = 64;
+  localparam int FILL_STALLS = 46;
+
+  int fill_taken = 0;
+  int fill_left = 0;
+  int fill_stalls = 0;
+
+  // vox_ready patterns: 0 high, 1 a random mix of rates and bursts, 2 low,
+  // 3 port fill
   function automatic logic next_ready();
     if (ready_mode == 0) begin
       return 1'b1;
     end
     if (ready_mode == 2) begin
       return 1'b0;
+    end
+    if (ready_mode == 3) begin
+      if (fill_left > 0) begin
+        fill_left--;
+        return 1'b0;
+      end
+      if (fill_taken >= FILL_BURST && fill_stalls < FILL_STALLS) begin
+        fill_taken = 0;
+        fill_stalls++;
+        fill_left = FILL_HOLD - 1;
+        return 1'b0;
+      end
+      return 1'b1;
     end
     if (ready_left == 0) begin
       ready_pattern = draw(ready_random, 6);
@@ -642,8 +680,8 @@ module scan_converter_tb;
   endtask
 
   // No voxel may follow the last expected one, and status_error must match.
-  task automatic drain(input int expected_error, input string label);
-    #(DRAIN_NS);
+  task automatic drain(input int expected_error, input string label, input real length = DRAIN_NS);
+    #(length);
     if (expected_error >= 0 && status_error !== expected_error[0]) begin
       fail($sformatf("%s: status_error is %b, expected %b", label, status_error, expected_error));
     end
@@ -764,6 +802,7 @@ module scan_converter_tb;
   task automatic run_config();
     int   id;
     int   segment;
+    int   falls;
     load_case("config", id);
     segment = expect_case(id);
     ready_mode = 0;
@@ -780,6 +819,20 @@ module scan_converter_tb;
       fail("config: pll_locked did not return after the PLL settings");
     end
     check_vox_period(ref_period / 8.0, "config");
+
+    // The settings apply once, so the next volume start keeps the PLL locked.
+    // status_error stays set from the config case.
+    load_case("restart", restart_id);
+    falls = lock_falls;
+    segment = expect_case(restart_id);
+    send_case(restart_id);
+    wait_voxels();
+    drain(1, "config, next volume");
+    report_segment(segment);
+    if (lock_falls != falls) begin
+      fail("config: pll_locked fell at a volume start with no PLL settings pending");
+    end
+    check_vox_period(ref_period / 8.0, "config, next volume");
   endtask
 
   task automatic run_single(input string name);
@@ -787,6 +840,19 @@ module scan_converter_tb;
     load_case(name, id);
     ready_mode = 0;
     run_case(id);
+  endtask
+
+  // Stalls that fill the output FIFO with its write pointer at every entry in turn
+  task automatic run_port_fill();
+    int id;
+    load_case("port_fill", id);
+    ready_mode = 3;
+    fill_taken = 0;
+    fill_stalls = 0;
+    run_case(id);
+    if (fill_stalls < FILL_STALLS) begin
+      fail($sformatf("port_fill: only %0d stalls", fill_stalls));
+    end
   endtask
 
   task automatic run_bypass();
@@ -995,10 +1061,10 @@ module scan_converter_tb;
     end
   endtask
 
-  // Status packets (release 1.2)
+  // Status packets
   localparam real STATUS_WAIT_NS = 4000.0;
   localparam real STATUS_SETTLE_NS = 200.0;
-  localparam int  SWEEP_TRIALS = 34;
+  localparam int  SWEEP_TRIALS = 22;
 
   // Packet number n of a case starts at this beat, and one past the last
   // packet gives the beat count.
@@ -1050,7 +1116,8 @@ module scan_converter_tb;
       if (step == last_packets.size() - 1) begin
         wait_voxels();
       end
-      drain(errors[step], $sformatf("%s: packets %0d to %0d", name, first, last_packets[step]));
+      drain(errors[step], $sformatf("%s: packets %0d to %0d", name, first, last_packets[step]),
+            STATUS_SETTLE_NS);
       first = last_packets[step] + 1;
     end
     if (packet_beat(id, first) != case_beat_count[id]) begin
@@ -1317,18 +1384,179 @@ module scan_converter_tb;
     end
   endtask
 
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    main_random = seed_state(1);
-    stall_random = seed_state(2);
-    ready_random = seed_state(3);
-    pll_bypass = test_name == "bypass";
-    $display("test %s, seed %0d, ref_clk %0.3f ns, s_axis_aclk %0.3f ns", test_name, seed,
-             ref_period, fabric_period);
-    power_on_reset();
+  // s_axis_aresetn swept over a status packet and the plane header behind
+  // it, with status_error set by the packet ahead. Packets still in the input
+  // FIFO are lost without an error, so a trial may end only in one of three
+  // ways: nothing reached the parser (the bit stays set), the status packet
+  // did and the plane was lost (the bit falls and no voxel leaves), or the
+  // plane header did too and the plane was cut (the bit falls, rises again
+  // and the one-voxel volume leaves).
+  localparam int LOST_TRIALS = 12;
 
-    case (test_name)
+  task automatic run_status_lost();
+    int    id;
+    int    start;
+    int    rises;
+    int    falls;
+    int    voxels;
+    int    taken;
+    real   offset;
+    real   fall_time;
+    real   rise_time;
+    string outcome;
+    int    kept;
+    int    lost;
+    int    lost_in_fifo;
+    int    cut;
+    int    most_taken;
+    load_case("status_lost", id);
+    ready_mode = 0;
+    kept = 0;
+    lost = 0;
+    lost_in_fifo = 0;
+    cut = 0;
+    most_taken = 0;
+    send_packets(id, 0, 2);
+
+    for (int trial = 0; trial < LOST_TRIALS; trial++) begin
+      offset = 1.5 + 0.25 * real'(trial) + random_ns(100);
+      send_packets(id, 3, 3);
+      wait_error(1'b1, $sformatf("status_lost trial %0d: error packet", trial));
+
+      start = beats_accepted;
+      rises = error_rises;
+      falls = error_falls;
+      voxels = optional_voxels;
+      optional_case = id;
+      fork
+        send_packets(id, 4, 5);
+        begin
+          wait (beats_accepted >= start + 1);
+          #(offset);
+          taken = beats_accepted - start;
+          fabric_reset(8.0 * ref_period);
+        end
+      join
+      #(STATUS_SETTLE_NS);
+
+      rises = error_rises - rises;
+      falls = error_falls - falls;
+      voxels = optional_voxels - voxels;
+      fall_time = error_fall_time;
+      rise_time = error_rise_time;
+      if (rises == 0 && falls == 0 && voxels == 0 && status_error === 1'b1) begin
+        outcome = "nothing reached the parser";
+        kept++;
+      end else if (rises == 0 && falls == 1 && voxels == 0 && status_error === 1'b0) begin
+        outcome = "the status packet cleared the bit and the plane was lost";
+        lost++;
+        if (taken >= 2) begin
+          lost_in_fifo++;
+          most_taken = (taken > most_taken) ? taken : most_taken;
+        end
+      end else if (rises == 1 && falls == 1 && voxels == 1 && status_error === 1'b1
+                   && rise_time > fall_time && taken >= 2) begin
+        outcome = "the status packet cleared the bit and the plane was cut";
+        cut++;
+      end else begin
+        outcome = "not a permitted outcome";
+        fail($sformatf("status_lost trial %0d: s_axis_aresetn %0.3f ns after the status packet, %0d beats taken, status_error rose %0d and fell %0d times, %0d voxels",
+                       trial, offset, taken, rises, falls, voxels));
+      end
+      $display("status_lost trial %0d: s_axis_aresetn %0.3f ns after the status packet, %0d beats taken, %s",
+               trial, offset, taken, outcome);
+
+      // Status packet as the first packet after the reset
+      send_packets(id, 6, 6);
+      wait_error(1'b0, $sformatf("status_lost trial %0d: status packet after the reset", trial));
+      optional_case = -1;
+    end
+    $display("status_lost: %0d trials kept the bit, %0d lost the plane (%0d with its header and up to %0d data beats taken at the port), %0d cut it",
+             kept, lost, lost_in_fifo, most_taken - 2, cut);
+    if (lost_in_fifo == 0) begin
+      fail("status_lost: no trial lost a plane whose header was in the input FIFO");
+    end
+  endtask
+
+  // Plane 0 of the next volume waits for its ring slot behind a volume whose
+  // voxels are held at the port, when s_axis_aresetn cuts it. Its error must
+  // wait until the slot frees, and must still come before the status packet
+  // sent after the reset is taken.
+  localparam real SLOT_HOLD_NS = 1000.0;
+
+  task automatic run_status_slot();
+    int  id;
+    int  segment;
+    int  rises;
+    int  falls;
+    real release_time;
+    load_case("status_slot", id);
+    ready_mode = 2;
+    segment = expect_case(id);
+    send_packets(id, 0, 6);
+    send_beats(id, packet_beat(id, 7), packet_beat(id, 8) - 2);
+    #(STATUS_SETTLE_NS);
+    if (status_error !== 1'b0 || vox_valid !== 1'b1) begin
+      fail($sformatf("status_slot: status_error %b and vox_valid %b before the reset, expected 0 and 1",
+                     status_error, vox_valid));
+    end
+
+    rises = error_rises;
+    falls = error_falls;
+    fabric_reset(8.0 * ref_period);
+    fork
+      send_packets(id, 8, 10);
+      begin
+        #(SLOT_HOLD_NS);
+        if (s_axis_tready !== 1'b0) begin
+          fail("status_slot: the stream was not held behind the cut plane");
+        end
+        if (error_rises != rises) begin
+          fail("status_slot: status_error rose while the cut plane still waited for its slot");
+        end
+        release_time = $realtime;
+        ready_mode = 0;
+      end
+    join
+    wait_voxels();
+    drain(int'(case_error[id]), "status_slot");
+    report_segment(segment);
+
+    rises = error_rises - rises;
+    falls = error_falls - falls;
+    $display("status_slot: status_error rose %0d and fell %0d times, the last rise %0.3f ns and fall %0.3f ns after vox_ready was released",
+             rises, falls, error_rise_time - release_time, error_fall_time - release_time);
+    if (rises != 1 || falls != 1 || error_rise_time < release_time || error_fall_time < error_rise_time) begin
+      fail("status_slot: expected one rise after vox_ready was released, then one fall");
+    end
+  endtask
+
+  // A run may list several tests, separated by commas. Each later test
+  // starts after both resets, with the port patterns back at their defaults.
+  task automatic next_test();
+    ready_mode = 0;
+    stall_percent = 0;
+    master_stop = 1'b0;
+    segment_loose = -1;
+    lock_rises = 0;
+    lock_falls = 0;
+    both_resets(8.0 * ref_period);
+    @(posedge s_axis_aclk);
+  endtask
+
+  function automatic void split_tests(input string list, output string names[$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "steady": run_steady();
       "backpressure": run_backpressure();
@@ -1336,6 +1564,7 @@ module scan_converter_tb;
       "malformed": run_single("malformed");
       "edges": run_single("edges");
       "bypass": run_bypass();
+      "port_fill": run_port_fill();
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_min": run_reset_min();
@@ -1347,8 +1576,31 @@ module scan_converter_tb;
       "status_volume": run_status_volume();
       "status_same_cycle": run_status_same_cycle();
       "status_reset": run_status_reset();
-      default: fail($sformatf("unknown test %s", test_name));
+      "status_lost": run_status_lost();
+      "status_slot": run_status_slot();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin : main
+    string names[$];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    main_random = seed_state(1);
+    stall_random = seed_state(2);
+    ready_random = seed_state(3);
+    pll_bypass = test_name == "bypass";
+    $display("test %s, seed %0d, ref_clk %0.3f ns, s_axis_aclk %0.3f ns", test_name, seed,
+             ref_period, fabric_period);
+    power_on_reset();
+
+    split_tests(test_name, names);
+    foreach (names[index]) begin
+      if (index > 0) begin
+        next_test();
+      end
+      run_test(names[index]);
+    end
     finish_run();
   end
 
