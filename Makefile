@@ -121,9 +121,12 @@ include flow/scan_converter/top.mk
 .PHONY: spare-pictures
 SPARE_LEVELS := plane_part map_engine scan_converter
 spare_picture_lefs_scan_converter = $(BUILD)/plane_part/plane_part.lef $(BUILD)/map_engine/map_engine.lef macros/imaging_pll.lef
+# Below about 1600 pixels across the viewer leaves the top's cells out.
+spare_picture_size_scan_converter = 1700
 spare-pictures: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/final.def)
 	@set -e; $(foreach level,$(SPARE_LEVELS), \
 	  DEF=$(BUILD)/$(level)/final.def PNG=$(BUILD)/$(level)/spares.png BLOCK_LEFS="$(spare_picture_lefs_$(level))" \
+	    PICTURE_SIZE=$(or $(spare_picture_size_$(level)),800) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/spare_picture.tcl > $(BUILD)/$(level)/spare_picture.log 2>&1 \
 	    || (tail -5 $(BUILD)/$(level)/spare_picture.log; false); \
 	  grep '^spare groups drawn' $(BUILD)/$(level)/spare_picture.log;)
