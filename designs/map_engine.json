@@ -32,49 +32,23 @@
     "sync": true
   },
   "bench": {
-    "top": "scan_converter_tb",
+    "top": "map_engine_tb",
     "files": [
-      "rtl/azimuth_filter.sv",
-      "rtl/clock_mux.sv",
-      "rtl/clock_switch.sv",
-      "rtl/elevation_combine.sv",
-      "rtl/geometry_store.sv",
-      "rtl/input_fifo.sv",
-      "rtl/packet_parser.sv",
-      "rtl/plane_part.sv",
-      "rtl/pll_control.sv",
-      "rtl/range_filter.sv",
-      "rtl/refill_control.sv",
-      "rtl/reset_sync.sv",
-      "rtl/scan_converter.sv",
-      "rtl/sram_128x64.sv",
-      "rtl/sram_256x64.sv",
-      "rtl/stream_front.sv",
-      "rtl/sync_bit.sv",
-      "rtl/voxel_port.sv",
-      "rtl/window_select.sv",
-      "tb/scan_converter_tb.sv"
+      "tests/unit/map_engine_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=steady",
-      "+test=backpressure +seed=1",
-      "+test=config",
-      "+test=malformed",
-      "+test=edges",
-      "+test=bypass",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_min",
-      "+test=soak +seed=2",
-      "+test=soak +seed=3"
-    ],
-    "instance": "dut.u_map"
+      "+test=named +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +seed=1",
+      "+test=tall +seed=1",
+      "+test=slow +seed=1",
+      "+test=slow +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/scv_model.py",

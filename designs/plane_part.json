@@ -24,57 +24,20 @@
     "sync": true
   },
   "bench": {
-    "top": "scan_converter_tb",
+    "top": "plane_part_tb",
     "files": [
-      "rtl/clock_mux.sv",
-      "rtl/clock_switch.sv",
-      "rtl/cordic_angle.sv",
-      "rtl/cordic_step.sv",
-      "rtl/elevation_combine.sv",
-      "rtl/geometry_registers.sv",
-      "rtl/geometry_store.sv",
-      "rtl/input_fifo.sv",
-      "rtl/issue_control.sv",
-      "rtl/map_engine.sv",
-      "rtl/packet_parser.sv",
-      "rtl/pll_control.sv",
-      "rtl/position_scale.sv",
-      "rtl/refill_control.sv",
-      "rtl/reset_sync.sv",
-      "rtl/ring_tracker.sv",
-      "rtl/row_geometry.sv",
-      "rtl/row_planner.sv",
-      "rtl/row_queue.sv",
-      "rtl/row_table.sv",
-      "rtl/scan_converter.sv",
-      "rtl/stream_front.sv",
-      "rtl/sync_bit.sv",
-      "rtl/voxel_pipeline.sv",
-      "rtl/voxel_port.sv",
-      "rtl/voxel_queue.sv",
-      "rtl/window_generator.sv",
-      "tb/scan_converter_tb.sv"
+      "tests/unit/plane_part_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=steady",
-      "+test=backpressure +seed=1",
-      "+test=config",
-      "+test=malformed",
-      "+test=edges",
-      "+test=bypass",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_min",
-      "+test=soak +seed=2",
-      "+test=soak +seed=3"
-    ],
-    "instance": "dut.u_plane0"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/scv_model.py",

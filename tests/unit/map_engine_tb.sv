@@ -1,11 +1,13 @@
-// Unit test of the map engine against the row planning, traversal and window equations
+// Map engine testbench against the row planning, traversal and window equations
 module map_engine_tb;
   import scv_pkg::*;
 
   localparam int NAMED = 10;
   localparam int RANDOM_VOLUMES = 24;
   localparam int PARTIAL_LOOP = 16;
-  localparam longint TIMEOUT = 5_000_000;
+  localparam longint TIMEOUT = 100_000;
+  localparam int RESET_CYCLES = 8;
+  localparam longint RUN_LIMIT_EDGES = 600_000;
 
   // Geometries worked out from scan and grid descriptions
   localparam logic [63:0] NAMED_GEOMETRY [NAMED][7] = '{
@@ -88,7 +90,7 @@ module map_engine_tb;
   logic [7:0]  win_row_z;
   logic [1:0]  scan_out;
 
-  map_engine u_dut (
+  map_engine dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -127,18 +129,49 @@ module map_engine_tb;
     .win_row_z         (win_row_z)
   );
 
+  // Run options
+  string       test_name = "named";
+  int unsigned seed = 1;
+  real         period = 10.0;
+
   // Clock with edge count
   // The count changes ahead of the edge, and every driver acts on the falling
   // edge, as if a register had loaded the value at the rising edge before it.
   initial begin
+    void'($value$plusargs("period_ns=%f", period));
     forever begin
-      #5;
+      #(period / 2.0);
       edge_count++;
       clk = 1'b1;
-      #5;
+      #(period / 2.0);
       clk = 1'b0;
     end
   end
+
+  // Failures
+  int errors = 0;
+  int checked = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("FAIL: %s", message);
+    end
+  endfunction
+
+  // Random numbers (xorshift), seeded by +seed
+  logic [31:0] random_state = 32'h1;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int high, int low = 0);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
 
   // Volumes as sent, in stream order
   logic [63:0] volume_geometry [$][7];
@@ -148,8 +181,6 @@ module map_engine_tb;
   int          slot_owner [8];
   bit          stream_parity = 0;
   voxel_t      expected [$];
-  int          errors = 0;
-  int          checked = 0;
 
   // Fixed-width arithmetic
   function automatic longint wrap(longint value, int bits);
@@ -339,8 +370,7 @@ module map_engine_tb;
       if (slot_now) begin
         slots_taken++;
         if (win_valid) begin
-          $error("edge %0d: voxel issued in a write slot", edge_count);
-          errors++;
+          fail($sformatf("edge %0d: voxel issued in a write slot", edge_count));
         end
       end
       slot_next = 0;
@@ -371,11 +401,10 @@ module map_engine_tb;
         arrival.push_back(edge_count + PARTIAL_LOOP);
         outstanding++;
         if (outstanding > CREDITS) begin
-          $error("edge %0d: %0d voxels in flight, more than the credits", edge_count, outstanding);
-          errors++;
+          fail($sformatf("edge %0d: %0d voxels in flight, more than the credits", edge_count, outstanding));
         end
       end
-      if (arrival.size() > 0 && arrival[0] <= edge_count && $urandom_range(99) < ready_percent) begin
+      if (arrival.size() > 0 && arrival[0] <= edge_count && random_range(99) < ready_percent) begin
         void'(arrival.pop_front());
         outstanding--;
         returned++;
@@ -396,8 +425,7 @@ module map_engine_tb;
 
     if (rst_n && win_valid) begin
       if (expected.size() == 0) begin
-        $error("edge %0d: voxel issued with none expected", edge_count);
-        errors++;
+        fail($sformatf("edge %0d: voxel issued with none expected", edge_count));
       end else begin
         want = expected.pop_front();
         checked++;
@@ -414,17 +442,14 @@ module map_engine_tb;
             || win_elev_rot !== want.elev_rot || win_row_end !== want.row_end
             || win_vol_end !== want.vol_end || win_row_y !== want.row_y || win_row_z !== want.row_z
             || (want.in_sector && win_elev_phase !== want.elev_phase)) begin
-          errors++;
-          if (errors < 20) begin
-            $error("edge %0d: volume %0d row (%0d, %0d) cell %0d: got half %h addr %h lo %h/%h mask %h/%h phase %h/%h/%h elev %h/%h ends %b%b, want half %h addr %h lo %h/%h mask %h/%h phase %h/%h/%h elev %h/%h ends %b%b",
-                   edge_count, want.volume, want.row_y, want.row_z, want.elevation_cell,
-                   win_half, win_bank_addr, win_beam_lo, win_sample_lo, win_beam_mask, win_sample_mask,
-                   win_range_phase, win_azimuth_phase, win_elev_phase, win_elev_mask, win_elev_rot,
-                   win_row_end, win_vol_end,
-                   want.half, want.bank_addr, want.beam_lo, want.sample_lo, want.beam_mask, want.sample_mask,
-                   want.range_phase, want.azimuth_phase, want.elev_phase, want.elev_mask, want.elev_rot,
-                   want.row_end, want.vol_end);
-          end
+          fail($sformatf("edge %0d: volume %0d row (%0d, %0d) cell %0d: got half %h addr %h lo %h/%h mask %h/%h phase %h/%h/%h elev %h/%h ends %b%b, want half %h addr %h lo %h/%h mask %h/%h phase %h/%h/%h elev %h/%h ends %b%b",
+                 edge_count, want.volume, want.row_y, want.row_z, want.elevation_cell,
+                 win_half, win_bank_addr, win_beam_lo, win_sample_lo, win_beam_mask, win_sample_mask,
+                 win_range_phase, win_azimuth_phase, win_elev_phase, win_elev_mask, win_elev_rot,
+                 win_row_end, win_vol_end,
+                 want.half, want.bank_addr, want.beam_lo, want.sample_lo, want.beam_mask, want.sample_mask,
+                 want.range_phase, want.azimuth_phase, want.elev_phase, want.elev_mask, want.elev_rot,
+                 want.row_end, want.vol_end));
         end
 
         // Every plane the window reads is loaded and still in its slot
@@ -434,9 +459,8 @@ module map_engine_tb;
           if (plane >= 0 && plane < volume_planes) begin
             if (!load_edge.exists(64 * want.volume + plane) || load_edge[64 * want.volume + plane] + 2 > edge_count
                 || slot_owner[plane % 8] != 64 * want.volume + plane) begin
-              $error("edge %0d: volume %0d cell %0d issued before plane %0d was in its slot",
-                     edge_count, want.volume, want.elevation_cell, plane);
-              errors++;
+              fail($sformatf("edge %0d: volume %0d cell %0d issued before plane %0d was in its slot",
+                     edge_count, want.volume, want.elevation_cell, plane));
             end
           end
         end
@@ -444,7 +468,24 @@ module map_engine_tb;
     end
   end
 
+  // Ring fields are only valid with their strobe, so they carry noise between strobes
+  task automatic ring_noise();
+    ring_claim_plane <= 6'(random_word());
+    ring_claim_vol <= 1'(random_word());
+    ring_load_slot <= 3'(random_word());
+    ring_load_missing <= 1'(random_word());
+  endtask
+
+  task automatic ring_wait();
+    @(negedge clk);
+    ring_noise();
+  endtask
+
   // Host side: geometry, then every plane of the volume
+  // A plane may wait up to plane_delay cycles before its claim, as when the
+  // stream runs behind the issue stage.
+  int plane_delay = 0;
+
   task automatic send_volume(int volume);
     logic [63:0] geometry [7];
     int planes;
@@ -464,17 +505,26 @@ module map_engine_tb;
       cfg_data <= geometry[beat-1];
       @(negedge clk);
     end
+    // Address and data are only valid with the strobe, so they carry noise
+    // between writes. The address first repeats the last beat's.
     cfg_wr <= 1'b0;
+    cfg_addr <= 3'd7;
+    cfg_data <= {random_word(), random_word()};
     cfg_start <= 1'b1;
     @(negedge clk);
+    cfg_addr <= 3'(random_range(7));
+    cfg_data <= {random_word(), random_word()};
     cfg_start <= 1'b0;
     parity = stream_parity;
     stream_parity = !stream_parity;
 
     for (int plane = 0; plane < planes; plane++) begin
       slot = plane % 8;
+      if (plane_delay > 0) begin
+        repeat (random_range(plane_delay)) ring_wait();
+      end
       while (!ring_free[slot]) begin
-        @(negedge clk);
+        ring_wait();
       end
       ring_claim <= 1'b1;
       ring_claim_plane <= 6'(plane);
@@ -482,11 +532,12 @@ module map_engine_tb;
       slot_owner[slot] = 64 * volume + plane;
       @(negedge clk);
       ring_claim <= 1'b0;
+      ring_noise();
       if (!volume_missing[volume][plane] && volume_words[volume] > 0) begin
         words_written = 0;
         words_queued = volume_words[volume];
         while (words_written < volume_words[volume] || slot_next) begin
-          @(negedge clk);
+          ring_wait();
         end
       end
       ring_load <= 1'b1;
@@ -495,6 +546,7 @@ module map_engine_tb;
       load_edge[64 * volume + plane] = edge_count + 1;
       @(negedge clk);
       ring_load <= 1'b0;
+      ring_noise();
     end
   endtask
 
@@ -506,12 +558,10 @@ module map_engine_tb;
       @(negedge clk);
     end
     if (expected.size() > 0) begin
-      $display("waiting for volume %0d row (%0d, %0d) in cell %0d, ring free %b loaded %b",
-               expected[0].volume, expected[0].row_y, expected[0].row_z, expected[0].elevation_cell,
-               ring_free, u_dut.u_ring.loaded);
-      $error("timeout with %0d voxels still expected", expected.size());
-      errors++;
-      $finish;
+      fail($sformatf("timeout with %0d voxels still expected, next volume %0d row (%0d, %0d) in cell %0d, ring free %b",
+                     expected.size(), expected[0].volume, expected[0].row_y, expected[0].row_z,
+                     expected[0].elevation_cell, ring_free));
+      finish_run();
     end
   endtask
 
@@ -526,7 +576,7 @@ module map_engine_tb;
 
     missing = 0;
     for (int plane = 0; plane < 64; plane++) begin
-      if ($urandom_range(99) < percent) begin
+      if (random_range(99) < percent) begin
         missing[plane] = 1'b1;
       end
     end
@@ -543,27 +593,27 @@ module map_engine_tb;
     int scale;
     int offset;
 
-    nx = $urandom_range(16, 1);
-    ny = $urandom_range(16, 1);
-    nz = $urandom_range(8, 1);
-    geometry[0] = 64'(nx - 1) | 64'(ny - 1) << 8 | 64'(nz - 1) << 16 | 64'($urandom_range(63)) << 24;
+    nx = random_range(16, 1);
+    ny = random_range(16, 1);
+    nz = random_range(8, 1);
+    geometry[0] = 64'(nx - 1) | 64'(ny - 1) << 8 | 64'(nz - 1) << 16 | 64'(random_range(63)) << 24;
     for (int axis = 1; axis <= 3; axis++) begin
-      step = $urandom_range(60000) - 30000;
+      step = random_range(60000) - 30000;
       if (axis == 3) begin
-        step = $urandom_range(30000);
-        origin = $urandom_range(250000, 1);
+        step = random_range(30000);
+        origin = random_range(250000, 1);
       end else begin
-        origin = $urandom_range(500000) - 250000;
+        origin = random_range(500000) - 250000;
       end
       geometry[axis] = 64'(origin & 20'hfffff) | 64'(step & 20'hfffff) << 32;
     end
     for (int mapping = 4; mapping <= 6; mapping++) begin
-      if ($urandom_range(1)) begin
-        scale = $urandom_range(262143);
-        offset = $urandom();
+      if (random_range(1)) begin
+        scale = random_range(262143);
+        offset = random_word();
       end else begin
-        scale = $urandom_range(4000);
-        offset = $urandom_range(32'h3fffffff) - 32'h1fffffff;
+        scale = random_range(4000);
+        offset = random_range(32'h3fffffff) - 32'h1fffffff;
       end
       geometry[mapping] = 64'(scale) | 64'(unsigned'(offset)) << 32;
     end
@@ -573,105 +623,35 @@ module map_engine_tb;
     return real'(issued[volume]) / real'(last_edge[volume] - first_edge[volume] + 1);
   endfunction
 
+  function automatic void finish_run();
+    $display("%s: %0d voxels checked in %0d cycles, %0d write slots, %0d errors",
+             test_name, checked, edge_count, slots_taken, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("test %s failed %0d checks", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  // Watchdog
   initial begin
-    logic [63:0] geometry [7];
-    int volume;
-    int first_named;
-    int first_random;
-    bit quick;
+    wait (edge_count > RUN_LIMIT_EDGES);
+    fail("run did not end");
+    finish_run();
+  end
 
-    // +quick keeps the run short enough for a four-state simulator
-    quick = $test$plusargs("quick");
-    for (int slot = 0; slot < 8; slot++) begin
-      slot_owner[slot] = -1;
-    end
-    repeat (4) @(negedge clk);
-    rst_n <= 1'b1;
-    @(negedge clk);
-    if (cfg_ready !== 1'b1 || ring_free !== 8'hff || win_valid !== 1'b0 || fill_grant !== 1'b0) begin
-      $error("outputs after reset: cfg_ready %b ring_free %h win_valid %b fill_grant %b",
-             cfg_ready, ring_free, win_valid, fill_grant);
-      errors++;
-    end
-
-    // Full-width rows with the output always ready and no refill
-    // With two range lanes a voxel issues every second cycle, so the rates halve.
-    if (!quick) begin
-      add_volume(NAMED_GEOMETRY[0], 0, 0);
-      send_volume(0);
-      wait_drained();
-      if (rate(0) < 1.0 * RANGE_LANES / 4 - 0.001 || (RANGE_LANES == 4 && rate(0) != 1.0)) begin
-        $error("voxels per cycle %f without refill", rate(0));
-        errors++;
-      end
-
-      // The same with a write waiting in every cycle
-      add_volume(NAMED_GEOMETRY[0], 0, 0);
-      background = 1;
-      send_volume(1);
-      wait_drained();
-      background = 0;
-      if (rate(1) < 0.9375 * RANGE_LANES / 4 - 0.001) begin
-        $error("voxels per cycle %f with refill", rate(1));
-        errors++;
-      end
-      $display("voxels per cycle: %f without refill, %f with a write always waiting", rate(0), rate(1));
-    end
-
-    // Named geometries, streamed back to back with missing planes and backpressure
-    ready_percent = 60;
-    first_named = volume_geometry.size();
-    for (int name = 0; name < NAMED; name++) begin
-      if (!quick || name == 6 || name == 8) begin
-        add_volume(NAMED_GEOMETRY[name], random_missing(10), $urandom_range(40));
-      end
-    end
-    fork
-      begin
-        for (int index = first_named; index < volume_geometry.size(); index++) begin
-          send_volume(index);
-        end
-      end
-      begin
-        repeat (200) begin
-          repeat ($urandom_range(3000, 100)) @(negedge clk);
-          background = $urandom_range(3) == 0;
-        end
-        background = 0;
-      end
-    join_any
-    disable fork;
-    background = 0;
-    wait_drained();
-
-    // Random geometries
-    ready_percent = 80;
-    first_random = volume_geometry.size();
-    for (int index = 0; index < (quick ? 2 : RANDOM_VOLUMES); index++) begin
-      random_geometry(geometry);
-      add_volume(geometry, random_missing(15), $urandom_range(8));
-      send_volume(first_random + index);
-    end
-    wait_drained();
-
-    // Reset in the middle of a volume, then a volume from a clean start
-    ready_percent = 100;
-    add_volume(NAMED_GEOMETRY[quick ? 6 : 1], 0, 4);
-    volume = volume_geometry.size() - 1;
-    fork
-      send_volume(volume);
-    join_none
-    while (!issued.exists(volume) || issued[volume] < (quick ? 50 : 3000)) begin
-      @(negedge clk);
-    end
-    disable fork;
+  // Reset with the host and refill sides idle, then the outputs in the first cycle after it
+  task automatic reset_pulse(int cycles);
     rst_n <= 1'b0;
     cfg_wr <= 1'b0;
     cfg_start <= 1'b0;
     ring_claim <= 1'b0;
     ring_load <= 1'b0;
     words_queued = 0;
-    repeat (3) @(negedge clk);
+    background = 0;
+    repeat (cycles) @(negedge clk);
     expected.delete();
     stream_parity = 0;
     for (int slot = 0; slot < 8; slot++) begin
@@ -680,27 +660,173 @@ module map_engine_tb;
     rst_n <= 1'b1;
     @(negedge clk);
     if (cfg_ready !== 1'b1 || ring_free !== 8'hff || win_valid !== 1'b0 || fill_grant !== 1'b0) begin
-      $error("outputs after a reset in traffic: cfg_ready %b ring_free %h win_valid %b fill_grant %b",
-             cfg_ready, ring_free, win_valid, fill_grant);
-      errors++;
+      fail($sformatf("outputs after reset: cfg_ready %b ring_free %h win_valid %b fill_grant %b",
+                     cfg_ready, ring_free, win_valid, fill_grant));
     end
-    add_volume(NAMED_GEOMETRY[quick ? 8 : 3], random_missing(10), 4);
+  endtask
+
+  // Full-width rows with the output always ready, without refill and with a write always waiting
+  // With two range lanes a voxel issues every second cycle, so the rates halve.
+  task automatic run_workload();
+    add_volume(NAMED_GEOMETRY[0], 0, 0);
+    send_volume(0);
+    wait_drained();
+    if (rate(0) < 1.0 * RANGE_LANES / 4 - 0.001 || (RANGE_LANES == 4 && rate(0) != 1.0)) begin
+      fail($sformatf("voxels per cycle %f without refill", rate(0)));
+    end
+
+    add_volume(NAMED_GEOMETRY[0], 0, 0);
+    background = 1;
+    send_volume(1);
+    wait_drained();
+    background = 0;
+    if (rate(1) < 0.9375 * RANGE_LANES / 4 - 0.001) begin
+      fail($sformatf("voxels per cycle %f with refill", rate(1)));
+    end
+    $display("voxels per cycle: %f without refill, %f with a write always waiting", rate(0), rate(1));
+  endtask
+
+  // Named geometries, streamed back to back with missing planes and backpressure
+  task automatic run_named();
+    ready_percent = 60;
+    for (int name = 0; name < NAMED; name++) begin
+      add_volume(NAMED_GEOMETRY[name], random_missing(10), random_range(40));
+    end
+    fork
+      begin
+        for (int index = 0; index < volume_geometry.size(); index++) begin
+          send_volume(index);
+        end
+      end
+      begin
+        repeat (200) begin
+          repeat (random_range(3000, 100)) @(negedge clk);
+          background = random_range(3) == 0;
+        end
+        background = 0;
+      end
+    join_any
+    disable fork;
+    background = 0;
+    wait_drained();
+  endtask
+
+  // Random geometries
+  task automatic run_random();
+    logic [63:0] geometry [7];
+
+    ready_percent = 80;
+    for (int index = 0; index < RANDOM_VOLUMES; index++) begin
+      random_geometry(geometry);
+      add_volume(geometry, random_missing(15), random_range(8));
+      send_volume(index);
+    end
+    wait_drained();
+  endtask
+
+  // Reset in the middle of a volume, then a volume from a clean start
+  task automatic run_reset();
+    int volume;
+
+    add_volume(NAMED_GEOMETRY[1], 0, 4);
+    volume = volume_geometry.size() - 1;
+    fork
+      send_volume(volume);
+    join_none
+    while (!issued.exists(volume) || issued[volume] < 3000) begin
+      @(negedge clk);
+    end
+    disable fork;
+    reset_pulse(RESET_CYCLES);
+    add_volume(NAMED_GEOMETRY[3], random_missing(10), 4);
     send_volume(volume + 1);
     wait_drained();
+  endtask
+
+  // Tall volumes: every entry of the per-z table
+  // The mappings are those of named geometry 7. Rows spread over several cells
+  // at every z, and over fewer as z grows, so every entry is written and read
+  // in several cells and no two distant entries hold the same row.
+  task automatic run_tall();
+    logic [63:0] geometry [7];
+
+    ready_percent = 90;
+    for (int index = 0; index < 2; index++) begin
+      geometry = NAMED_GEOMETRY[7];
+      geometry[0] = 64'(random_range(1)) | 64'(7) << 8 | 64'(255) << 16 | 64'(63) << 24;
+      geometry[2] = 64'((-512 - random_range(64)) & 20'hfffff) | 64'(128 + random_range(32)) << 32;
+      geometry[3] = 64'(20480 + random_range(1024)) | 64'(48 + random_range(32)) << 32;
+      add_volume(geometry, random_missing(10), random_range(4));
+      send_volume(index);
+    end
+    wait_drained();
+  endtask
+
+  // Small volumes back to back, with planes that arrive late
+  // Each group of four starts with nine planes, so slot 0 holds plane 8. The
+  // one-plane volume after it claims slot 0 again right after that load, and
+  // the three-plane volume after that finds its planes 1 and 2 in slots that
+  // an older volume of the same parity released. Its first row goes to a
+  // different row queue entry in every group.
+  task automatic run_slow();
+    logic [63:0] geometry [7];
+    int planes;
+    int rows;
+    int rows_sent;
+
+    ready_percent = 70;
+    plane_delay = 300;
+    rows_sent = 0;
+    for (int index = 0; index < 32; index++) begin
+      random_geometry(geometry);
+      case (index % 4)
+        0: begin
+          planes = 9;
+          rows = random_range(4, 1);
+        end
+        1: begin
+          planes = 1;
+          rows = 4 - (rows_sent + 1 - index / 4) % 4;
+        end
+        2: begin
+          planes = 3;
+          rows = random_range(8, 1);
+        end
+        default: begin
+          planes = random_range(4, 1);
+          rows = random_range(8, 1);
+        end
+      endcase
+      geometry[0] = 64'(random_range(3)) | 64'(rows - 1) << 8 | 64'(planes - 1) << 24;
+      rows_sent += rows;
+      add_volume(geometry, index % 4 == 2 ? 0 : random_missing(15), random_range(6));
+      send_volume(index);
+    end
+    wait_drained();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = (seed * 32'h9E37_79B9) ^ 32'h2545_F491;
+    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period);
+
+    reset_pulse(4);
+    case (test_name)
+      "workload": run_workload();
+      "named": run_named();
+      "random": run_random();
+      "reset": run_reset();
+      "tall": run_tall();
+      "slow": run_slow();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
 
     repeat (50) @(negedge clk);
     if (win_valid || outstanding != 0) begin
-      $error("traffic after the last volume");
-      errors++;
+      fail("traffic after the last volume");
     end
-    $display("%0d voxels checked in %0d volumes and %0d cycles, %0d write slots, %0d errors",
-             checked, volume_geometry.size(), edge_count, slots_taken, errors);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL");
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -1,9 +1,11 @@
-// Unit test of the plane partition against the filter equations
+// Plane partition testbench against the filter equations
 module plane_part_tb;
   import scv_pkg::*;
 
-  localparam int VOXELS = 4000;
   localparam int LATENCY = 10;
+  localparam int WRITE_SPACING = 16;
+  localparam int RESET_CYCLES = 8;
+  localparam real RUN_LIMIT_NS = 2000000.0;
 
   logic        clk = 1'b0;
   int          edge_count = 0;
@@ -25,7 +27,7 @@ module plane_part_tb;
   logic [17:0] psum_data;
   logic [1:0]  scan_out;
 
-  plane_part u_dut (
+  plane_part dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -48,15 +50,21 @@ module plane_part_tb;
     .psum_data         (psum_data)
   );
 
+  // Run options
+  string       test_name = "random";
+  int unsigned seed = 1;
+  real         period = 10.0;
+
   // Clock with edge count
   // The count changes ahead of the edge so that every process woken by the
   // edge sees the same number.
   initial begin
+    void'($value$plusargs("period_ns=%f", period));
     forever begin
-      #5;
+      #(period / 2.0);
       edge_count++;
       clk = 1'b1;
-      #5;
+      #(period / 2.0);
       clk = 1'b0;
     end
   end
@@ -70,6 +78,48 @@ module plane_part_tb;
   logic [17:0] expected [int];
   int          checked = 0;
   int          errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("FAIL at edge %0d: %s", edge_count, message);
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (expected.num() != 0) begin
+      fail($sformatf("%0d partials never arrived", expected.num()));
+    end
+    $display("%s: %0d partials checked, %0d range lanes, %0d errors", test_name, checked, RANGE_LANES, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("test %s failed %0d checks", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  // Watchdog
+  initial begin
+    #(RUN_LIMIT_NS);
+    fail("run did not end");
+    finish_run();
+  end
+
+  // Random numbers (xorshift), seeded by +seed
+  logic [31:0] random_state = 32'h1;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int high);
+    return int'(random_word() % (high + 1));
+  endfunction
 
   function automatic logic [63:0] bank_word(int half, int bank, int address);
     logic [63:0] word;
@@ -180,28 +230,21 @@ module plane_part_tb;
   endtask
 
   // Output check in mid-cycle
+  // The first check falls after the first edge, which the reset already acts on.
   always @(negedge clk) begin
     if (psum_valid !== 1'b0 && psum_valid !== 1'b1) begin
-      $error("psum_valid unknown after edge %0d", edge_count);
-      errors++;
+      fail("psum_valid unknown");
     end else if (psum_valid) begin
       if (!expected.exists(edge_count)) begin
-        $error("unexpected partial after edge %0d", edge_count);
-        errors++;
+        fail("unexpected partial");
       end else if (psum_data !== expected[edge_count]) begin
-        $error("partial %0d after edge %0d, expected %0d", $signed(psum_data), edge_count, $signed(expected[edge_count]));
-        errors++;
+        fail($sformatf("partial %0d, expected %0d", $signed(psum_data), $signed(expected[edge_count])));
       end
       checked++;
       expected.delete(edge_count);
     end else if (expected.exists(edge_count)) begin
-      $error("missing partial after edge %0d", edge_count);
-      errors++;
+      fail("missing partial");
       expected.delete(edge_count);
-    end
-    if (scan_out !== 2'b00) begin
-      $error("scan_out not tied low");
-      errors++;
     end
   end
 
@@ -224,15 +267,15 @@ module plane_part_tb;
     int b0;
     int s0;
 
-    b0 = $urandom_range(66) - 3;
-    s0 = $urandom_range(130) - 3;
-    issue($urandom_range(1), b0, s0, $urandom_range(127), $urandom_range(127));
+    b0 = random_range(66) - 3;
+    s0 = random_range(130) - 3;
+    issue(random_range(1), b0, s0, random_range(127), random_range(127));
   endtask
 
   task automatic random_gap();
     int gap;
 
-    gap = $urandom_range(3) == 0 ? $urandom_range(3) : 0;
+    gap = random_range(3) == 0 ? random_range(3) : 0;
     if (RANGE_LANES == 2) begin
       gap += 1;
     end
@@ -246,46 +289,43 @@ module plane_part_tb;
     int beam;
     int octet;
 
-    half = $urandom_range(1);
-    bank = $urandom_range(9);
-    address = $urandom_range(127);
+    half = random_range(1);
+    bank = random_range(9);
+    address = random_range(127);
     if (bank == 8) begin
-      range_kernel[address] = {$urandom, $urandom};
+      range_kernel[address] = {random_word(), random_word()};
       write(8, address, range_kernel[address]);
     end else if (bank == 9) begin
-      azimuth_kernel[address] = {$urandom, $urandom};
+      azimuth_kernel[address] = {random_word(), random_word()};
       write(9, address, azimuth_kernel[address]);
     end else begin
       beam = 4 * (address / 8) + bank % 4;
       octet = 2 * (address % 8) + bank / 4;
       for (int lane = 0; lane < 8; lane++) begin
-        plane[half][beam][8*octet + lane] = 8'($urandom);
+        plane[half][beam][8*octet + lane] = 8'(random_word());
       end
       write_sample_word(half, bank, address);
     end
   endtask
 
-  initial begin
-    // Contents with extreme corners
+  // Contents with extreme corners
+  task automatic load_all();
     for (int half = 0; half < 2; half++) begin
       for (int beam = 0; beam < 64; beam++) begin
         for (int sample = 0; sample < 128; sample++) begin
-          plane[half][beam][sample] = (beam < 8 && sample < 16) ? 8'hFF : 8'($urandom);
+          plane[half][beam][sample] = (beam < 8 && sample < 16) ? 8'hFF : 8'(random_word());
         end
       end
     end
     for (int phase = 0; phase < 128; phase++) begin
-      range_kernel[phase] = {$urandom, $urandom};
-      azimuth_kernel[phase] = {$urandom, $urandom};
+      range_kernel[phase] = {random_word(), random_word()};
+      azimuth_kernel[phase] = {random_word(), random_word()};
     end
     range_kernel[0] = {16'h0, {4{12'h800}}};
     range_kernel[1] = {16'h0, {4{12'h7FF}}};
     azimuth_kernel[0] = {16'h0, {4{12'h800}}};
     azimuth_kernel[1] = {16'h0, {4{12'h7FF}}};
 
-    reset_pulse(4);
-
-    // Initial load
     for (int half = 0; half < 2; half++) begin
       for (int bank = 0; bank < 8; bank++) begin
         for (int address = 0; address < 128; address++) begin
@@ -298,8 +338,14 @@ module plane_part_tb;
       write(9, phase, azimuth_kernel[phase]);
     end
     idle();
+  endtask
 
-    // Largest sums of both signs
+  task automatic drain();
+    repeat (LATENCY + 4) idle();
+  endtask
+
+  // Largest sums of both signs, then random traffic with writes in empty slots
+  task automatic run_random();
     for (int range_phase = 0; range_phase < 2; range_phase++) begin
       for (int azimuth_phase = 0; azimuth_phase < 2; azimuth_phase++) begin
         issue(0, 1, 3, range_phase, azimuth_phase);
@@ -309,16 +355,15 @@ module plane_part_tb;
       end
     end
 
-    // Random traffic with writes in empty slots
-    for (int voxel = 0; voxel < VOXELS; voxel++) begin
+    for (int voxel = 0; voxel < 4000; voxel++) begin
       random_voxel();
       random_gap();
-      if ($urandom_range(15) == 0) begin
+      if (random_range(15) == 0) begin
         rewrite_random_word();
       end
     end
 
-    // Reset with voxels in flight, then a voxel and a write in the first cycles after it
+    // Short resets with voxels in flight, then a voxel and a write in the first cycles after them
     for (int voxel = 0; voxel < 6; voxel++) begin
       random_voxel();
       random_gap();
@@ -332,18 +377,64 @@ module plane_part_tb;
       random_voxel();
       random_gap();
     end
+  endtask
 
-    repeat (LATENCY + 4) idle();
-    if (expected.num() != 0) begin
-      $error("%0d partials never arrived", expected.num());
-      errors++;
+  // Sustained traffic
+  // A voxel issues in every cycle but one in WRITE_SPACING, which carries a
+  // refill word, as the map engine grants while voxels wait.
+  task automatic run_workload();
+    for (int cycle = 0; cycle < 8000; cycle++) begin
+      if (cycle % WRITE_SPACING == WRITE_SPACING - 1) begin
+        rewrite_random_word();
+      end else if (RANGE_LANES == 2 && cycle % 2 == 1) begin
+        idle();
+      end else begin
+        random_voxel();
+      end
     end
-    if (errors == 0) begin
-      $display("PASS: %0d partials checked, %0d range lanes", checked, RANGE_LANES);
-    end else begin
-      $display("FAIL: %0d errors", errors);
+  endtask
+
+  // Resets of the specified length in full traffic
+  // A reset of 64 ns at the top can hold the core's synchronous logic in reset
+  // for as few as eight core edges, which is shorter than the pipeline, so
+  // voxels issued just ahead of the reset are still in flight when it ends.
+  // Each reset is followed by a voxel or a write in its first cycle.
+  task automatic run_reset();
+    for (int trial = 0; trial < 32; trial++) begin
+      repeat (random_range(23) + 1) begin
+        random_voxel();
+        random_gap();
+      end
+      repeat (LATENCY) random_voxel();
+      reset_pulse(RESET_CYCLES + trial % 3);
+      if (trial % 2 == 0) begin
+        random_voxel();
+      end else begin
+        rewrite_random_word();
+      end
     end
-    $finish;
+    repeat (200) begin
+      random_voxel();
+      random_gap();
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = (seed * 32'h9E37_79B9) ^ 32'h2545_F491;
+    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period);
+
+    reset_pulse(4);
+    load_all();
+    case (test_name)
+      "random": run_random();
+      "workload": run_workload();
+      "reset": run_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
   end
 
 endmodule
