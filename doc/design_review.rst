@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second round of cases
 (R1 to R6) came later, from the plan and the requirements alone, and a third
 (S1 and S2) on the status packet of release 1.2, from its specification and
-the parser's RTL. Each row
+the parser's RTL. A fourth (DR12 to DR14) read the plan of release 2.0's
+spare cells against the project as released, where the spares meet the
+rest of the design and its checks. Each row
 gives the case that failed, how bad it was, what the specification now says,
 and the run that shows it. The runs are those of the top-level testbench
 (``tb/README.rst``) and of the flow (``runs/``).
@@ -182,9 +184,9 @@ and the run that shows it. The runs are those of the top-level testbench
        header the parser has taken, that packets still in the FIFO are lost
        without an error, and that the host resends from a volume start and
        reads ``status_error`` before it sends a status packet.
-     - Shown by a simulation of the stream front alone, which is not kept.
-       Bench run ``status_same_cycle`` sweeps the reset over a plane's end
-       and the status packet behind it, but not this case.
+     - Bench test ``status_lost`` (run 9 of the top bench): five of its
+       twelve trials lose a plane whose header and up to two beats were
+       taken at the port, with ``status_error`` clear.
    * - S2
      - Plane 0 of a volume waits for its slot in the ring when
        ``s_axis_aresetn`` cuts it. ``status_error`` rises only when the slot
@@ -194,5 +196,50 @@ and the run that shows it. The runs are those of the top-level testbench
      - The specification and the interface give that exception. The order
        against packets sent after the reset holds, so a status packet still
        comes after the error.
-     - Shown by a simulation of the stream front alone, which is not kept.
-       No bench run reaches it.
+     - Bench test ``status_slot`` (run 9 of the top bench): the cut plane
+       waits for its slot, its error rises about 586 ns after ``vox_ready``
+       is released, and the status packet sent after the reset still
+       clears it.
+   * - DR12
+     - A spare flop of any kind fails a check. A plain flop fails the
+       placement check's "no flop left without scan". A scan flop placed
+       before the stitch is put on a chain, and one added after it fails the
+       scan flush's "scan flops on no chain". One left unclocked until the
+       tree is built fails the placed design's unclocked check and
+       sign-off's early ``constrained`` check.
+     - high
+     - Spare flops are plain ``DFFHQNx1``, inserted after the stitch and
+       before the tree, with the clock pin connected at insertion. The
+       placement and scan flush checks count ``spare_*`` flops apart and
+       still fail on any other flop off a chain. The specification names
+       them as the only flops off the chains besides the reset
+       synchronizers and the clock switch's flops.
+     - CI placement check and ``make checks`` scan flush on release 2.0,
+       each printing the spare flop count; each seen to fail once on a
+       flop off the chains that is not a spare (run record Spare checks).
+   * - DR13
+     - Connecting spare flops to their nearest leaf puts them on gated
+       branches (a partition's ``stage_gate`` clocks, each output FIFO
+       entry's gate) or on ``clk_ref`` and ``clk_fabric`` near the PLL
+       control and the input FIFO. A sticky bit built on one in release 2.1
+       would clock only on valid cycles or make an unlisted crossing, and
+       rewiring its clock pin then changes two leaf nets, which a frozen
+       clock tree fails.
+     - high
+     - Each spare flop's clock pin goes to the level's ungated core clock at
+       insertion, before the tree (``clk`` ahead of the clock gates in the
+       blocks, ``clk_core`` after the static mux at the top), and the tree
+       builder balances it as an ungated sink.
+     - Sign-off ``crossings`` and ``slack`` on every level, the clock slew
+       check, and the spare reach check's trace of each spare flop's clock
+       to its root (run record Release 2.0).
+   * - DR14
+     - The top's placement regions keep cells of no region out, so the
+       nearest spare would stand about 45 um from the ``vox_ready`` logic,
+       the top's tightest path, and a spare among region flops keeps a leaf
+       buffer out of its region, which once gave 77 ps of clock slew.
+     - medium
+     - A group whose grid point falls in a placement region joins that
+       region before legalization.
+     - Spare reach check on the routed top, clock slew and forwarded clock
+       skew checks (run record Release 2.0).
