@@ -11,7 +11,7 @@ run_hook route
 global_route -verbose -congestion_report_file build/$level/5_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}$route_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

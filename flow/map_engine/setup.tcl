@@ -20,6 +20,11 @@ set top_power_layer M5
 # Routing
 set signal_layers M2-M5
 set clock_layers M4-M5
+# Setup repair on global routes resizes every cell for slack and area, and
+# with the spare groups it took the engine from 59.3% to 60.6% of its core
+# (243 buffers, 1,252 cells sized up) for a miss of a few picoseconds. Only
+# the cells of failing paths change here.
+set route_setup_repair {-few_cells}
 
 # Scan
 set scan_chains 2

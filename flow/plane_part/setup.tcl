@@ -24,6 +24,7 @@ set m5_offset 1.2
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_setup_repair {}
 
 # Scan
 set scan_chains 2

@@ -169,6 +169,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "DC clock gates back to ICGx4: $resized"
 
+# The tree builder left some of the combine's stage gates driving their 31
+# registers with no buffer below them, and on the routed top those
+# registers read 52.8 ps of slew at TT against 50. A gate that drives more
+# than 16 registers directly takes ICGx5, whose clock pin loads its leaf as
+# ICGx4 does.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^ICGx4_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_tree_cell [$iterm getInst]]} { incr sinks }
+  }
+  if {$sinks <= 16} continue
+  $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_$vt]
+  incr resized
+}
+puts "clock gates that drive over 16 registers directly, sized up to ICGx5: $resized"
+
 # Long nets left
 # Some nets still reach far after the moves: the core and fabric roots run
 # 140 um to their first tree buffer, and some nets of the core tree join

@@ -19,6 +19,50 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 detailed_placement
 
+# Logic out of the repeater bays
+# The vertical channel has no rows but the repeater bays, and no spare group
+# may stand in them. Global placement once left the core reset's
+# synchronizer, its bypass gate and two inverters over the channel, the
+# legalizer put them in the upper bay, and they stood 59 um from the
+# nearest group. After the first legalization, a cell of no region in a bay
+# that is no buffer moves to the nearest point of another row, and the
+# legalization that follows the spare groups places it there.
+set block [ord::get_db_block]
+set bay_boxes {}
+set other_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[string match bay_row_* [$row getName]]} {
+    lappend bay_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend other_rows [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isFixed] || [$inst getRegion] ne "NULL" || [$master getType] ne "CORE"} continue
+  if {[regexp {^(BUF|HB|TAPCELL)} [$master getName]]} continue
+  lassign [$inst getLocation] x y
+  set inside 0
+  foreach bay $bay_boxes {
+    lassign $bay x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { set inside 1; break }
+  }
+  if {!$inside} continue
+  set best {}
+  set best_distance inf
+  foreach row $other_rows {
+    lassign $row x1 row_y x2
+    set row_x [expr {min(max($x, $x1), $x2 - [$master getWidth])}]
+    set distance [expr {hypot($row_x - $x, $row_y - $y)}]
+    if {$distance < $best_distance} { set best_distance $distance; set best [list $row_x $row_y] }
+  }
+  $inst setLocation {*}$best
+  incr moved
+}
+puts "cells moved out of the repeater bays: $moved"
+
 # Spare groups beside the legal logic, then their own legalization
 set spare_clear [list [trunk_corridor]]
 source flow/lib/spares.tcl
