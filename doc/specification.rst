@@ -141,13 +141,19 @@ utilization targets, so their outlines follow from the RTL:
 
 Utilization is the standard-cell area, tap cells included and filler and
 decap fill left out, plus the macro area, over the core area of the routed
-block. The target holds when the figure rounds to the target's whole
-percent, and a project check measures it on each block's final layout.
+block, spare cells included. The target holds when the figure rounds to
+the target's whole percent, and a project check measures it on each block's
+final layout.
 Scan, the clock tree and repair add area after the floorplan: 1.6% in the
 partition and 8% in the map engine, whose hold repair adds most. Each
 block's core is sized for its routed area, the netlist's area at the
 floorplan times that growth over the target, so the placed blocks stand at
-about 53% and 56% and the routed ones at 54.16% and 59.71%. The
+about 53% and 56% and the routed ones stood at 54.16% and 59.71% in
+release 1.1. With the spare groups of release 2.0 they stand at 54.38% and
+60.37%. In the map engine the spares displace logic enough that setup
+repair on global routes, which resizes every cell for slack and area,
+took the block to 60.96%, so there it changes only the cells of failing
+paths. The
 partition's core then grows a site at a time until no M5 strap over its
 east SRAM columns' supply pins begins within 0.1 um of their pin edge,
 where the strap's VIA45 would stand beside the signal wires' ends closer
@@ -171,7 +177,9 @@ block's edge, the block's grid and the core's each put a V6 array on it,
 and the kit's cut spacing fails. The vertical channel is too narrow for
 rows with taps, so it has none but two repeater bays for the clock tree,
 four rows with a tap at each end at the middle of each half of the
-channel. The
+channel. The bays take repeaters only: a cell that is no buffer and that
+the first legalization puts in a bay moves to the nearest other row, since
+no spare group may stand in the channel. The
 east strip is 28.4 um wide, the most that keeps the combine and the voxel port
 flops within 30 um of the east pins. The output FIFO's register file stands in
 the north strip's east end, next to the strip. Only full-cycle paths join it
@@ -881,6 +889,10 @@ tree to the slew target:
   to it, on the nearest row within the reach, so that every load of the net
   gets one new buffer.
 - A tree buffer that still drives more than 40 um is sized up to BUFx12f.
+- A clock gate that drives more than 16 registers with no buffer below it
+  takes ICGx5, whose clock pin loads its leaf as ICGx4 does. On release
+  2.0's first full run, six of the combine's stage gates drove their 31
+  registers so, at 52.8 ps at TT.
 
 In the closing run of release 1.1 (commit 8911c61) the project's check
 read 45.7 ps at TT at the top's worst clock pin, none of 6,014 pins over
@@ -977,4 +989,129 @@ database script after the floorplan. Every chain stays on one clock.
 The reset synchronizers and the clock switch's enable flops use
 ``DFFASRHQNx1``, stay off the chains and are bypassed or forced by
 ``scan_mode``. Clock gates are ``ICGx*`` cells behind the ``clock_gate``
-wrapper, with the test enable on ``scan_en``.
+wrapper, with the test enable on ``scan_en``. Besides these, the spare flops
+below are the only flops off the chains. The placement check and the scan
+flush count them apart and fail on any other flop that is not on a chain.
+
+Spare cells
+-----------
+
+From release 2.0 every level holds spare cells, so that a later fix can be
+made in the metal layers alone. They come in groups of 16 cells, all of the
+regular threshold flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - ``INVx2``
+     - 2
+     - ``TIELO``
+   * - ``BUFx2``
+     - 2
+     - ``TIEHI``
+   * - ``NAND2x1``
+     - 2
+     - ``TIEHI``
+   * - ``NOR2x1``
+     - 2
+     - ``TIELO``
+   * - ``AOI22x1``
+     - 1
+     - ``TIEHI``
+   * - ``OAI22x1``
+     - 1
+     - ``TIELO``
+   * - ``XOR2x1``
+     - 1
+     - ``TIELO``
+   * - ``XNOR2x1``
+     - 1
+     - ``TIEHI``
+   * - ``DFFHQNx1`` (plain, no scan)
+     - 2
+     - ``TIELO`` at ``D``, ``CLK`` on the core clock
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's own ties
+
+A cell is named ``spare_g<N>_<kind>``, where ``N`` numbers the groups of its
+level (``spare_g7_nand2_1``, ``spare_g7_dff_0``), and the ties drive nets
+``spare_g<N>_high`` and ``spare_g<N>_low``. Outputs are left open. The gates
+and ties are ``dont_touch``. The flops are left free, because the tree
+builder stops on a ``dont_touch`` sink.
+
+Each level has its own groups, so a fix inside a partition changes all four
+instances alike. The groups are inserted in the placement stage, after the
+scan stitch and before the clock tree. A grid of 30 um squares covers the
+core, and every square that holds logic at its legal place gets one group,
+at the room nearest the centre of that logic. A logic cell still more than
+16 um from every group gets a group at the room nearest to it, which leaves
+9 um for the moves of legalization and repair. Groups stand
+on rows only, so they stay out of macro halos and the channels that have no
+rows, and never in a hard blockage (the PLL's keep-out, the channel mouth),
+the repeater bays or the clock trunk's corridor, which is the vertical
+channel from the core's south edge up to the PLL's keep-out. At the top, a
+group whose point falls in a placement region (voxel port, voxel side,
+output FIFO) joins that region, so that the port and the combine have
+spares beside them. Their pins are reached on M2 and M3 like those of any
+other cell.
+
+Logic cells are the cells that compute: gates and registers. Buffers,
+delay cells, clock cells (any cell that drives a clock net), taps, fill and
+ties are not. Every logic cell must lie within 25 um of a group, measured on
+the routed level from the cell's centre to the nearest point of the
+group's outline (the spare reach, checked by ``make spare-reach-check``).
+
+Each spare flop's ``CLK`` is connected at insertion to the level's ungated
+core clock: ``clk`` ahead of every clock gate in the partition and the map
+engine, and ``clk_core`` at the output of the static clock mux
+(``u_clock_mux``) at the top, never a gated branch, ``clk_ref`` or
+``clk_fabric``. The tree builder balances them as ungated sinks, so a fix
+that uses one adds no sink to the tree. With ``D`` tied and ``QN`` open they
+start and end no timed path.
+
+Spares count like any other cell in utilization, cell counts, the SLVT
+share, clock slew and power. On release 2.0 they stand as follows (run
+record Release 2.0). The shares count each level's own standard cells, taps
+included and fill left out, so the top's leave out its blocks. The top's
+share is the largest because its logic lies in narrow strips and channels,
+where a square holds little logic and still takes a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - flops
+     - area
+     - share of cells
+     - share of cell area
+     - reach
+   * - ``plane_part``
+     - 18
+     - 288
+     - 36
+     - 34.64 um2
+     - 2.22% of 12,951
+     - 1.71% of 2,023.4 um2
+     - 17.95 um
+   * - ``map_engine``
+     - 22
+     - 352
+     - 44
+     - 42.34 um2
+     - 1.31% of 26,824
+     - 0.84% of 5,054.3 um2
+     - 14.34 um
+   * - ``scan_converter``
+     - 58
+     - 928
+     - 116
+     - 111.62 um2
+     - 4.97% of 18,664
+     - 3.55% of 3,148.5 um2
+     - 15.31 um

@@ -410,6 +410,37 @@ foreach iterm [$leaf getITerms] {
 }
 if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} { error "the voxel port flops' leaf net has no buffer" }
 set branch [[$leaf_buffer findITerm A] getNet]
+
+# The tree builder once spread the 27 port flops over three leaves, 20 and
+# 41 ps apart at SS, with spare flops among them in the port's region, and
+# the forwarded clock then stood 36.6 ps from the farthest. The port flops
+# get a leaf of their own, a twin of vox_valid's leaf buffer on the same
+# branch, beside them.
+set port_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_voxel_port\.vox_(data|valid|row_end|vol_end|row_y|row_z)} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend port_flops $inst
+  }
+}
+set port_leaf [odb::dbNet_create $block clknet_voxel_port]
+$port_leaf setSigType CLOCK
+set port_leaf_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_voxel_port]
+[$port_leaf_buffer findITerm A] connect $branch
+[$port_leaf_buffer findITerm Y] connect $port_leaf
+set xs {}
+set ys {}
+foreach flop $port_flops {
+  set clock_pin [$flop findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $port_leaf
+  lappend xs [lindex [clock_point $flop] 0]
+  lappend ys [lindex [clock_point $flop] 1]
+}
+set master [$port_leaf_buffer getMaster]
+$port_leaf_buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+$port_leaf_buffer setPlacementStatus PLACED
+puts "voxel port flops on a leaf of their own: [llength $port_flops]"
 set root_net [$port getNet]
 $port disconnect
 # The port buffer that placement put on vox_clk would be left driving
@@ -432,7 +463,7 @@ $port connect $forwarded
 set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] vox_clk_buffer]
 [$buffer findITerm A] connect $branch
 [$buffer findITerm Y] connect $forwarded
-lassign [$leaf_buffer getLocation] x y
+lassign [$port_leaf_buffer getLocation] x y
 $buffer setLocation $x $y
 $buffer setPlacementStatus PLACED
 global_connect

@@ -1,0 +1,187 @@
+Release 2.0: base respin with spare cells
+=========================================
+
+Release 2.0 is every level laid out again from RTL with the same outline,
+floorplan and limits as release 1.1, with two changes. The status packet,
+release 1.2's ECO, is folded into the parser's RTL, the model and the
+testbench, and every level holds spare groups (specification, Spare cells)
+so that a later fix can be made in metal alone. The partitions' and the map
+engine's RTL are release 1.1's.
+
+Spare groups
+------------
+
+``flow/lib/spares.tcl`` runs in each level's placement stage, after the scan
+stitch and its incremental placement and one legalization, and before the
+clock tree. Its plan stands in each level's setup: the group's content, the
+30 um pitch, the 16 um fill distance, the clock and the areas kept clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups (filled in)
+     - cells
+     - flops
+     - area
+     - share of cells
+     - share of cell area
+     - reach
+   * - ``plane_part``
+     - 18 (4)
+     - 288
+     - 36
+     - 34.64 um2
+     - 2.22% of 12,951
+     - 1.71% of 2,023.4 um2
+     - 17.95 um
+   * - ``map_engine``
+     - 22 (8)
+     - 352
+     - 44
+     - 42.34 um2
+     - 1.31% of 26,824
+     - 0.84% of 5,054.3 um2
+     - 14.34 um
+   * - ``scan_converter``
+     - 58 (9)
+     - 928
+     - 116
+     - 111.62 um2
+     - 4.97% of 18,664
+     - 3.55% of 3,148.5 um2
+     - 15.31 um
+
+The shares count standard cells with taps and without fill, per level, so
+the top's figures leave out its blocks. The top's share is the largest
+because its logic lies in narrow strips and channels, where a 30 um square
+holds little logic and still gets a group. Pictures with the groups marked
+and every other cell left out: ``plane_part_spares.png``,
+``map_engine_spares.png`` and ``scan_converter_spares.png``.
+
+Every spare flop's clock was traced by ``make spare-reach-check`` back to its
+level's core clock through buffers alone: 4 buffers in the partition, 6 in
+the map engine and 15 to 17 at the top, no clock gate and no inverter on the
+way (``build/checks/spare_reach.log`` lists each flop by leaf net).
+
+Where the flow changed, and why
+-------------------------------
+
+The runs that decided the insertion, each from RTL at every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - insertion
+     - result
+     - next
+   * - 1
+     - group at each 30 um square's centre or the nearest room to it, on
+       global placement positions; fill distance 20 um
+     - the top got 133 groups, 71 of them filled in, piled up in rows
+       above and below the map engine: cells that global placement left in
+       the map engine's 8 um gap, where no row stands, each took a group at
+       the same room. The top's hold stage stopped at -6.3 ps
+       (``u_pll_control.u_request_sync.first_stage``/SI at FF), after a swap
+       of that register to SL for its D pin.
+     - insert on legal positions, at the room nearest the centre of the
+       square's logic; the hold stage undoes a register swap that costs
+       another of its data pins
+   * - 2
+     - as run 1, on legal positions, at the centre of each square's logic
+     - 14, 19 and 48 groups; every level closed in the flow. The top's
+       reach was 26.22 um, set by a repair inverter (``remap4949``) in the
+       east strip that did not exist at insertion. The map engine read
+       +0.44 ps of setup in the flow and -0.05 ps in sign-off (below).
+     - fill distance 16 um, leaving 9 um for the moves of legalization
+       and repair; tie nets named apart from their cells, which one
+       netlist reader refused
+   * - 3
+     - fill distance 16 um
+     - 18, 22 and 53 groups, reach 17.95, 14.34 and 16.07 um. The top's
+       check after the hold swaps failed in bypass and shift at FF:
+       ``pll_locked`` -20.96 ps.
+     - ``port_hold.tcl`` (below)
+   * - 3, port hold
+     - as run 3
+     - three buffers ahead of ``pll_locked``'s port buffer, +12.0 ps; the
+       top's flow check passes in every mode
+     - the first clean ``make signoff``
+   * - 4, clean run on ee30383
+     - as run 3
+     - SIGNOFF PASS at every level (setup +14.2, +1.3 and +33.7 ps, hold
+       +8.4, +5.3 and +7.1 ps), but two project checks failed: the map
+       engine's utilization, 60.96% against 60%, and the top's clock slew,
+       52.8 ps at TT on 30 pins of the combine against 50 ps
+     - below
+   * - 5
+     - as run 3; map engine routes with ``-few_cells``, top clock gates
+       over 16 registers take ICGx5
+     - map engine 60.37%, top slew 48.4 ps; the top, synthesized again on
+       the map engine's new views, put the core reset's synchronizer in
+       the upper repeater bay, 58.8 um from the nearest group
+     - logic out of the bays
+   * - 5, bays as a region
+     - the bays a placement region of their own
+     - the scan inputs' port buffers for the partitions, which stand in
+       the lower bay below their pins, were pushed out of the channel:
+       -99.8 ps at the tree on ``scan_in[7]``; dropped
+     - move logic instead
+   * - 6
+     - logic that the first legalization leaves in a bay moves to the
+       nearest other row (5 cells), before the spare groups
+     - reach 15.31 um, clock slew 42.2 ps at TT, top flow setup +11.9 ps,
+       hold +3.7 ps
+     - the closing run
+
+In bypass, ``clk_ref`` clocks the core tree through the static mux, so
+``pll_locked``'s hold is timed against the mean arrival of the core tree.
+Its own register stands on the reference tree, which on this layout
+arrives 96 ps earlier at FF (212 against 308 ps), against 55 ps on release
+1.1 (235 against 290 ps). The mode stage repairs bypass hold with every mode
+and both corners loaded, and in that session the port read no miss; a
+session of bypass at FF alone read -24.2 ps on the same global routes, and
+the tool's repair there mended it. ``port_hold.tcl`` therefore times each
+mode at FF alone after the hold swaps and buffers an output port that is
+still under the 9 ps aim, as long as its setup slack at SS keeps room, and
+routes the touched nets again (0 violations).
+
+The first clean run's misses
+----------------------------
+
+The map engine's routed area rose from 59.3% of its core after the tree to
+60.96%, against 59.7% in release 1.1. Setup repair on global routes, which
+in this tool resizes every cell for slack and area when any end fails,
+answered a miss of a few picoseconds with 243 buffers and 1,252 cells sized
+up. The spares themselves are 0.5% of the core. With ``-few_cells`` only the
+cells of failing paths change, and the block ends at 60.37%. A cap with
+``-max_utilization 60`` stopped the repair with an error instead.
+
+Six of the combine's stage gates drove their 31 registers with no buffer
+below them, which release 1.1's tree had put there. ICGx5 has the same
+clock pin as ICGx4 and a stronger output, and the worst register read 48.4
+ps at TT after the swap.
+
+The map engine's closest path
+-----------------------------
+
+Run 2's map engine missed setup in sign-off by 0.05 ps, on an input port:
+
+.. code-block:: text
+
+   fail setup/func/SS: -5.2e-05 ns (at least 0), ring_claim_plane[3] to ring_claim_plane_reg[3]$_DFF_P_/D
+
+The port's budget counts from the mean clock arrival at the block's
+registers (integration notes, Port budgets), here a gated register clocked at 168 ps,
+while the port register's own clock arrives at 147 ps, so the port keeps 21
+ps less than its 178 ps. Input buffer and three hold buffers take 115 ps of
+what is left. The same path shape set release 1.1's +2.5 ps. Run 3, with
+three more groups in the map engine and nothing else changed there, read
++2.42 ps in the flow and +1.27 ps in sign-off, so the map engine closes by
+about a picosecond and moves with any change to its placement. Its margin is
+half release 1.1's: the closest paths are port paths whose budget is fixed
+by the specification, and the flow's ECO cannot speed the hold buffers
+without breaking hold at FF.
+
+RESULTS_PLACEHOLDER
