@@ -12,21 +12,25 @@ These notes give what a chip team needs to place, power, clock, constrain and
 test it. The ports and what is seen at them are defined in the interface
 document, and the function in the specification.
 
-The block is signed off: in the closing run of release 1.1 (commit
-8911c61, run record release_1_1) every level gave SIGNOFF PASS and every
-project check passed. Release 1.2 adds the status packet (specification,
-Stream packets, Status) as a functional ECO on release 1.1's routed top. Its
-ports, pins, outline, clock tree, floorplan, power grid, bumps and blocks
-are release 1.1's, so everything below holds for both releases unless it
-says otherwise (run record Release 1.2). What stays open, surviving mutants
+Release 2.0 is the current base. It holds the status packet (specification,
+Stream packets, Status) in its RTL and spare groups at every level
+(specification, Spare cells), laid out again from RTL with release 1.1's
+outline, pins, floorplan, power grid, bumps and limits (run record Release
+2.0). In its closing run (commit f997be7) the partitions and the map engine gave
+SIGNOFF PASS and every project check passed, while the top missed one item
+of sign-off's clock checks, the port skew of the ``vox_ready`` registers at
+SS (49.0 ps against 44.45 ps), so release 2.0 is not signed off yet. Release 2.1 will be a metal-only change on
+its spare cells, so its cells, places and fill will be release 2.0's.
+Figures below that name release 1.1's closing run (commit 8911c61) were not
+measured again unless the text says so. What stays open, surviving mutants
 of the tests, is listed in the README.
 
 Hand-off views
 --------------
 
 ``make handoff`` brings every level to its final stage and collects the views
-into ``build/handoff``: release 1.2's, which are the blocks of release 1.1
-and the ECO top. ``HANDOFF_TOP=release`` collects release 1.1's top instead. ``HANDOFF_AS_BUILT=1`` takes the routed databases as
+into ``build/handoff``: release 2.0's. ``HANDOFF_TOP=eco`` collects the
+blocks with an ECO's top instead. ``HANDOFF_AS_BUILT=1`` takes the routed databases as
 ``build/`` holds them, without running the flow. Every view is then read back
 by a tool that uses it, and the target fails on a view that is missing or
 cannot be read.

@@ -413,3 +413,64 @@ this file explain the runs that decided something.
      - not recorded
      - 0
      - 151 cells added, 11 removed
+   * - ``release_2_0``, run 1
+     - every level from RTL with spare groups on global placement
+       positions, fill distance 20 um
+     - top stopped after the hold swaps
+     - top 10.6, blocks 12.4 and 6.0
+     - 0
+     - top -6.3 at FF (a synchronizer's SI after a swap to SL)
+     - not recorded
+     - 0
+     - top 133 groups
+   * - ``release_2_0``, run 2
+     - groups on legal positions at the centre of each square's logic
+     - GDS and views at every level
+     - top 10.6, blocks 6.1 and 0.4 (sign-off map engine: -0.05)
+     - 0
+     - top 7.1, blocks 9.9 and 5.6
+     - not recorded
+     - 0
+     - top reach 26.22 um
+   * - ``release_2_0``, run 3
+     - fill distance 16 um, tie nets named apart
+     - top stopped at the check after the hold swaps, then GDS with the
+       output port hold stage
+     - top 27.3 (sign-off: 33.7), blocks 12.3 (14.2) and 2.4 (1.3)
+     - 0
+     - top -21.0 at ``pll_locked`` in bypass, then 7.1 (sign-off: 7.1),
+       blocks 8.6 (8.4) and 4.2 (5.3)
+     - top 6 edges after repair
+     - 0
+     - blocks 54.38% and 60.96%
+   * - ``release_2_0``, run 4
+     - clean ``make signoff`` on ee30383
+     - status 2: SIGNOFF PASS at every level, utilization and clock slew
+       checks failed
+     - as run 3
+     - 0
+     - as run 3
+     - as run 3
+     - 0
+     - map engine 60.96%, top clock slew 52.8 ps at TT
+   * - ``release_2_0``, runs 5 to 7
+     - map engine repair of failing paths only, ICGx5 gates, logic out of
+       the bays, a leaf for the voxel port flops
+     - GDS and views at every level, every project check passes in the
+       working build
+     - top 10.8, map engine 1.2 (sign-off: 0.002)
+     - 0
+     - top 3.8, map engine 5.0 (sign-off: 6.2)
+     - not recorded
+     - 0
+     - blocks 54.38% and 60.37%
+   * - ``release_2_0``, closing run
+     - every level from a clean checkout, commit f997be7
+     - ``make signoff``, status 2: top fails port skew at SS (49.0 ps
+       against 44.45 ps), every project check passes
+     - sign-off: top 16.4, blocks 14.2 and 0.002
+     - 0
+     - sign-off: top 8.6, blocks 8.4 and 6.2
+     - not recorded
+     - 0
+     - blocks 54.38% and 60.37%

@@ -48,9 +48,9 @@ clock tree. Its plan stands in each level's setup: the group's content, the
      - 928
      - 116
      - 111.62 um2
-     - 4.97% of 18,664
-     - 3.55% of 3,148.5 um2
-     - 15.31 um
+     - 4.98% of 18,646
+     - 3.54% of 3,155.4 um2
+     - 14.34 um
 
 The shares count standard cells with taps and without fill, per level, so
 the top's figures leave out its blocks. The top's share is the largest
@@ -132,7 +132,14 @@ The runs that decided the insertion, each from RTL at every level:
      - logic that the first legalization leaves in a bay moves to the
        nearest other row (5 cells), before the spare groups
      - reach 15.31 um, clock slew 42.2 ps at TT, top flow setup +11.9 ps,
-       hold +3.7 ps
+       hold +3.7 ps; the forwarded clock stood 36.6 ps from the farthest
+       voxel port flop at SS against 30 ps
+     - a leaf for the port flops
+   * - 7
+     - the 27 voxel port flops on a leaf of their own, with vox_clk's twin
+       beside its buffer
+     - forwarded clock 7.9 and 4.8 ps at SS and FF, reach 14.34 um, clock
+       slew 44.4 ps at TT, top flow setup +10.8 ps, hold +3.8 ps
      - the closing run
 
 In bypass, ``clk_ref`` clocks the core tree through the static mux, so
@@ -163,6 +170,14 @@ below them, which release 1.1's tree had put there. ICGx5 has the same
 clock pin as ICGx4 and a stronger output, and the worst register read 48.4
 ps at TT after the swap.
 
+Run 6's tree spread the 27 voxel port flops over three leaves, whose
+arrivals at SS were 459, 438 and 418 ps, with spare flops of the port's
+region among them. The forwarded clock follows a twin of one leaf buffer,
+so it stood 36.6 ps from the flops of the earliest leaf. Release 1.1's tree
+had put them on one leaf by chance. The clock script now gives them a leaf
+of their own, a twin of ``vox_valid``'s leaf buffer on the same branch,
+placed at their centre, and puts vox_clk's twin beside it.
+
 The map engine's closest path
 -----------------------------
 
@@ -178,10 +193,96 @@ while the port register's own clock arrives at 147 ps, so the port keeps 21
 ps less than its 178 ps. Input buffer and three hold buffers take 115 ps of
 what is left. The same path shape set release 1.1's +2.5 ps. Run 3, with
 three more groups in the map engine and nothing else changed there, read
-+2.42 ps in the flow and +1.27 ps in sign-off, so the map engine closes by
-about a picosecond and moves with any change to its placement. Its margin is
-half release 1.1's: the closest paths are port paths whose budget is fixed
-by the specification, and the flow's ECO cannot speed the hold buffers
-without breaking hold at FF.
++2.42 ps in the flow and +1.27 ps in sign-off, and the closing layout, whose
+route stage repairs failing paths only, reads +1.22 ps in the flow and
++0.002 ps in sign-off. So the map engine closes by a hair and moves with any
+change to its placement. Its margin fell by more than half: the closest
+paths are port paths whose budget is fixed by the specification, the
+flow's ECO cannot speed their hold buffers without breaking hold at FF, and
+the 60% target leaves no room for the wider repair that gave +1.27 ps.
 
-RESULTS_PLACEHOLDER
+Closing run
+-----------
+
+``make signoff`` with eight threads on a fresh clone of commit f997be7,
+with an empty ``build/``, rebuilt every level in 10 minutes and ran
+sign-off and the project's checks in 70 more; it ended with status 2
+(runs/excerpts/release_2_0_signoff.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS plane_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS map_engine: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL scan_converter (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   fail port_skew/func/SS/clk_core: 0.049042 ns (at most 0.04445), u_voxel_port.skid[2]$_DFFE_PP_/CLK at 0.3911, mean 0.4402; 9 of 60 port registers over
+
+Every project check passed (flat timing, clock slew, forwarded clock skew,
+scan flush, four-state reset on RTL and netlist, utilization, channels,
+SLVT, feed points, view corners and spare reach). The layouts were the same
+as those of the working build, DEF for DEF.
+
+The miss comes from run 7's fix. The 27 voxel output flops left
+``vox_valid``'s leaf for one of their own, so that leaf lost 27 loads and
+the ``vox_ready`` registers that stay on it arrive earlier, 391 ps against a
+mean of 440 ps at SS. The next layout puts the output flops on
+``vox_valid``'s leaf instead, which loads it more, and keeps the
+forwarded clock's twin on that leaf's branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.1
+   * - ``plane_part`` setup, hold
+     - +14.2 ps, +8.4 ps
+     - +6.5 ps, +9.3 ps
+   * - ``map_engine`` setup, hold
+     - +0.002 ps, +6.2 ps
+     - +2.5 ps, +5.3 ps
+   * - top setup, hold
+     - +16.4 ps, +8.6 ps
+     - +32.4 ps, +5.0 ps
+   * - utilization, partition and map engine
+     - 54.38%, 60.37%
+     - 54.16%, 59.71%
+   * - static IR drop, top
+     - 1.23% VDD, 0.97% VSS
+     - 1.23% VDD, 0.94% VSS
+   * - static IR drop, partition and map engine
+     - 0.45%, 0.28%
+     - 0.45%, 0.30%
+   * - clock slew at TT, top, partition, map engine
+     - 44.4, 37.2, 39.1 ps
+     - 45.7, 44.8, 45.1 ps
+   * - forwarded clock skew at SS and FF
+     - 7.9 and 4.8 ps
+     - 5.1 and 2.3 ps
+   * - top port skew at SS, clk_core
+     - 49.0 ps (limit 44.45)
+     - within 6.9 ps
+
+The map engine's setup margin fell by more than half (above). The top's
+fell from +32.4 to +16.4 ps, on the path from ``vox_ready`` into the voxel
+port flops (``u_voxel_port.vox_row_y[2]``), the top's tightest by design.
+The port's region now holds a spare group (DR14) and run 7 moved those
+flops' clock; the 16 ps were not traced further. Of the top's 58 groups, 25
+joined a placement region: 16 the output FIFO's, 8 the voxel side's and 1
+the voxel port's. The block benches of
+release 2.0 give each block's power from its own workload run, so the
+partition reads 68.5 mW where the top bench's activity gave 66.6 mW.
+
+CI (``.ci/run``) on a fresh clone of f997be7 with an empty ``HOME``: 9
+passed, 0 failed, 19 min 44 s.
+
+What was checked and what was not
+---------------------------------
+
+- Run: the closing run above, CI, the spare checks' bad inputs (run record
+  Spare checks), ``make handoff`` on the working build (40 files, read back),
+  and the mutant draws of every level (``tb/README.rst``,
+  ``tests/mutants/README.rst``).
+- The release runs (``signoff run --release``) on the closing run's build: see the README.
+- Not run: ``make mutant-proofs`` as a whole (each proof was run on its own
+  from a scratch copy), extra DRC draws of windows, and release 2.1.
+

@@ -1,47 +1,43 @@
 name,figure,value
-map_engine,bench_steady_voxels_per_cycle,1
-map_engine,bench_voxels_per_cycle,0.964539
-map_engine,cell_area_um2,4999.15
+map_engine,cell_area_um2,5054.3
 map_engine,core_area_um2,8440.6
 map_engine,die_area_um2,8862.48
 map_engine,excepted_endpoints,0
 map_engine,exceptions,1
-map_engine,hold_slack_ns,0.005339
+map_engine,hold_slack_ns,0.006207
 map_engine,period_ns,0.889
-map_engine,power_mw,7.62111
-map_engine,setup_slack_ns,0.002475
+map_engine,power_mw,7.89988
+map_engine,setup_slack_ns,2e-06
 map_engine,synth_cells,23027
 map_engine,timed_endpoints,32388
-map_engine,wire_length_um,124671
-plane_part,bench_steady_voxels_per_cycle,1
-plane_part,bench_voxels_per_cycle,0.964539
-plane_part,cell_area_um2,1988.74
+map_engine,wire_length_um,125767
+plane_part,cell_area_um2,2023.41
 plane_part,core_area_um2,15454.3
 plane_part,die_area_um2,15999.5
 plane_part,excepted_endpoints,0
 plane_part,exceptions,1
-plane_part,hold_slack_ns,0.009287
+plane_part,hold_slack_ns,0.008431
 plane_part,period_ns,0.889
-plane_part,power_mw,66.4869
-plane_part,setup_slack_ns,0.006464
+plane_part,power_mw,68.4625
+plane_part,setup_slack_ns,0.014161
 plane_part,synth_cells,11032
 plane_part,timed_endpoints,10694
-plane_part,wire_length_um,99301.5
+plane_part,wire_length_um,101071
 scan_converter,bench_steady_voxels_per_cycle,1
 scan_converter,bench_voxels_per_cycle,0.964539
-scan_converter,cell_area_um2,3136.09
+scan_converter,cell_area_um2,3155.43
 scan_converter,core_area_um2,107897
 scan_converter,die_area_um2,109350
 scan_converter,excepted_endpoints,1033
 scan_converter,exceptions,23
-scan_converter,hold_slack_ns,0.004965
+scan_converter,hold_slack_ns,0.008553
 scan_converter,max_delays_ns,14.889
 scan_converter,period_ns,8
-scan_converter,power_mw,289.266
-scan_converter,setup_slack_ns,0.032394
-scan_converter,synth_cells,13284
+scan_converter,power_mw,297.516
+scan_converter,setup_slack_ns,0.016365
+scan_converter,synth_cells,13268
 scan_converter,timed_endpoints,29707
-scan_converter,wire_length_um,243694
+scan_converter,wire_length_um,237184
 scan_converter-eco,bench_steady_voxels_per_cycle,1
 scan_converter-eco,bench_voxels_per_cycle,0.964539
 scan_converter-eco,cell_area_um2,3148.51

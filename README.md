@@ -14,7 +14,104 @@ The design is described in `doc/specification.rst` (the plan of record),
 `doc/interface.rst` (ports and the outcome wherever requests meet) and
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Release 1.2
+## Release 2.0
+
+Release 2.0 is a base respin. The status packet of release 1.2 (a
+header-only packet of type 7 that clears the sticky `status_error` in stream
+order; specification, Stream packets, Status) is folded into the parser's
+RTL, the model and the testbench, and every level is laid out again from RTL
+with spare groups designed in, so that a later fix can be made in the metal
+layers alone (release 2.1). The outline, floorplan, block outlines and locked
+limits are release 1.1's, and the partitions' and the map engine's RTL are
+unchanged.
+
+Each level holds groups of 16 spare cells (two inverters, two buffers, two
+NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an XNOR2, two plain
+`DFFHQNx1` and the group's own ties), named `spare_*`, inputs tied and
+outputs open, on a 30 um grid over its logic so that every logic cell lies
+within 25 um of a group. They are inserted after the scan stitch and before
+the clock tree, stay out of halos, blockages, the repeater bays and the clock
+trunk's corridor, and join the top's placement regions. Each spare flop is
+clocked from the level's ungated core clock (specification, Spare cells;
+pictures in `runs/*_spares.png`).
+
+Release 2.0 is not signed off yet. `make signoff` on a fresh clone of
+commit f997be7, with an empty `build/` and eight threads, rebuilt every
+level from RTL in 80 minutes and gave SIGNOFF PASS on `plane_part` and
+`map_engine`, and every project check passed, the spare reach among them.
+`scan_converter` gave SIGNOFF FAIL on one item of its clocks check: at SS in
+func, nine of the 60 port registers of `clk_core`, the `vox_ready`
+registers `u_voxel_port.skid[*]`, stand up to 49.0 ps before the mean
+clock arrival, against 44.45 ps (5% of the period). At TT and FF they pass
+(38.4 and 32.8 ps). The clock script had just given the 27 voxel output
+flops a leaf of their own to hold the forwarded clock within 30 ps of
+them, and that took their load off the leaf that the `vox_ready` registers
+share, so those arrive earlier. The miss is listed in `signoff/pending`, and
+the run record Release 2.0 gives the next step. The release runs
+(`signoff run --release` on each level of that build) were started after it;
+the run record Release 2.0 gives their outcome where they ended.
+`make handoff` hands off release 2.0's views.
+
+The map engine closes setup by 0.002 ps. Its closest paths are input ports
+whose budget counts from the mean clock arrival at its registers, and with
+the spare groups and the route stage's repair limited to failing paths,
+which holds the block at its 60% utilization, release 1.1's +2.5 ps fell to
+almost nothing (run record Release 2.0, The map engine's closest path). The
+top's setup margin fell from +32.4 to +16.4 ps, since the spare groups, the
+bay rule and the port flops' leaf moved its critical paths, and its hold
+rose from +5.0 to +8.6 ps.
+
+| target | limit | release 2.0 | release 1.1 |
+|---|---|---|---|
+| sign-off, every level | SIGNOFF PASS | `plane_part` and `map_engine` pass; `scan_converter` fails port skew at SS (49.0 ps against 44.45 ps) | pass; also under the release bars |
+| `plane_part` timing, SS and FF | no negative slack | setup +14.2 ps, hold +8.4 ps | setup +6.5 ps, hold +9.3 ps |
+| `map_engine` timing, SS and FF | no negative slack | setup +0.002 ps, hold +6.2 ps | setup +2.5 ps, hold +5.3 ps |
+| top timing at SS and FF, every mode | no negative slack | setup +16.4 ps, hold +8.6 ps | setup +32.4 ps, hold +5.0 ps |
+| static IR drop, top | 1.4% a rail | 1.23% on VDD at the elevation table, 0.97% on VSS at `u_plane0` | 1.23% on VDD, 0.94% on VSS |
+| static IR drop, partition and map engine | | 0.45% and 0.28% | 0.45% and 0.30% |
+| clock slew at every clock pin, project target | 50 ps at TT | top 44.4 ps, partition 37.2 ps, map engine 39.1 ps | top 45.7 ps, partition 44.8 ps, map engine 45.1 ps |
+| forwarded clock against the voxel flops | within 30 ps at SS and FF | 7.9 ps and 4.8 ps | 5.1 ps and 2.3 ps |
+| flat timing across the levels, register paths | no negative slack | SS func +14.0 ps setup, +23.7 ps hold; FF func +8.6 ps hold | SS func +11.2 ps setup, +19.3 ps hold; FF func +6.0 ps hold |
+| `plane_part` utilization | 54% | 54.38% | 54.16% |
+| `map_engine` utilization | 60% | 60.37% | 59.71% |
+| spare reach, largest distance from a logic cell to its nearest group | 25 um | partition 17.95 um, map engine 14.34 um, top 14.34 um | no spares |
+| spare groups (cells, share of the level's cells and cell area) | | partition 18 (288, 2.22%, 1.71%); map engine 22 (352, 1.31%, 0.84%); top 58 (928, 4.98%, 3.54%) | |
+| spare flops | only flops off the chains besides the reset synchronizers and clock switch | 36, 44 and 116, counted apart by the placement check and the scan flush, each clocked from its level's ungated core clock | |
+| channels between partitions | at most 12 um | 11.934 um and 10.53 um | the same |
+| scan chains | every chain shifts through | 14 chains at the top, 21,499 scan flops | the same |
+| status packet | every case passes in the top bench's twelve runs and fails on release 1.1's parser | 9 cases in runs 2, 5, 8 and 9, S1 and S2 among them | |
+| line and branch coverage | 90% | `plane_part` 100% and 100%; `map_engine` 100% and 100% (own benches); top 97.6% and 96.7% | `plane_part` 100% and 100%; `map_engine` 99.5% and 99.4%; top 97.6% and 96.7% |
+| mutants, default draw | 85% overall, 70% in control | `plane_part` 100% and 100%; `map_engine` 93.3% and 100%; top 96.7% and 85% | `plane_part` 100% and 95%; `map_engine` 93.3% and 100%; top 96.7% and 85% |
+
+Open, in `signoff/pending`:
+
+- the top's port skew at SS above.
+- surviving mutants without a killing test. In the default draws: the top's
+  four of release 1.1 (the active geometry's clock gate, the row engine's
+  `busy`, the input FIFO's `fabric_running` and the clock switch's
+  `pll_seen`, the last two with formal proofs) and the map engine's 3 and
+  21, both proved equivalent by `make mutant-proofs`. In the draws of seeds
+  11 to 13: the partition's 25 (a negative index that the sign-off
+  simulator wraps), the map engine's 16, 95 and 103, and the top's 12, 24,
+  28, 92, 104 and 109, each with why no test within the specification
+  reaches it (`tb/README.rst`, `tests/mutants/README.rst`). Every draw at
+  every level passes the mutant bars.
+- `make mutant-proofs` fails on one job: the older equivalence check of the
+  map engine's mutant 3 still gives no answer within 900 s, while the two
+  formal parts that now prove it pass.
+- release 2.1, the metal-only change on the spare cells, is not made.
+
+## Earlier releases
+
+Releases 1.1 and 1.2 build from their own commits, each in a fresh clone
+with an empty `build/`: `git checkout 8911c61` for release 1.1 and
+`git checkout dd0821f` for release 1.2, then `make signoff`, which at those
+commits rebuilds every level from RTL (and at dd0821f the ECO top from
+release 1.1's routed top, `make eco-final`) and signs them off, and
+`make handoff` (at dd0821f, `HANDOFF_TOP=release` for release 1.1's top).
+The sections below describe them as released.
+
+### Release 1.2
 
 Release 1.2 adds the status packet: a header-only packet of type 7 that
 clears the sticky `status_error` when the parser takes it, in stream order
@@ -67,7 +164,7 @@ power under the requirements' macro assumption alone. Sign-off adds the
 assumed macro power to the SRAM Liberty's own clock power, so its figures
 count each SRAM about twice (specification, Currents).
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is the design of commit 8911c61, handed over from its closing
 run: `make signoff` on a fresh clone with an empty `build/`, eight threads,
@@ -177,16 +274,16 @@ Verilator, Python 3 and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, coverage and mutants at every level, bench and coverage of the release 1.2 top, model tests of both releases, the partition's flow through global placement with its checks and equivalence, and the early sign-off runs |
-| `make plane_part-final`, `make map_engine-final` | a block from RTL to GDS, with its LEF, Liberty at three corners, netlist and parasitics |
-| `make scan_converter-final` | the top from RTL to GDS on the blocks' views, with its LEF, Liberty at three corners, netlist and parasitics |
-| `make checks` | the project's own checks: four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points, timing views falling from SS to FF |
-| `make mutant-proofs` | equivalence proofs of the map engine's surviving mutants 21 and 3 against the RTL, with a control mutant that must differ, and the formal proofs of the clock switch's `pll_seen` mutant under the specified reset and of the input FIFO's `fabric_running` mutant under the specified clocks, each with a task that must show the difference outside them; mutant 3 gives no answer, so the target fails (`signoff/pending`) |
-| `make eco-sources`, `make eco-final` | release 1.2: the patched sources in `build/eco/src`, and the ECO top from release 1.1's routed top to GDS and views in `build/eco/scan_converter` |
-| `make eco-checks` | the project's checks with the ECO top's layout, views and RTL |
+| `.ci/run` | the test command: bench, coverage and mutants at every level (each block with its own bench), model tests, the partition's flow through global placement with its checks and equivalence, and the early sign-off runs |
+| `make plane_part-final`, `make map_engine-final` | a block from RTL to GDS, with its spare groups, LEF, Liberty at three corners, netlist and parasitics |
+| `make scan_converter-final` | the top from RTL to GDS on the blocks' views, with its spare groups, LEF, Liberty at three corners, netlist and parasitics |
+| `make spare-pictures` | a picture of each level's routed layout with the spare groups marked and the other cells left out |
+| `make checks` | the project's own checks: four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points, timing views falling from SS to FF, spare reach |
+| `make mutant-proofs` | equivalence and formal proofs of surviving mutants, each with a control mutant that must differ (`tb/README.rst`); a proof that gives no answer fails the target (`signoff/pending`) |
 | `make handoff` | every level's views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode), the PLL's views and a manifest in `build/handoff`, each read back; `HANDOFF_AS_BUILT=1` takes `build/` as it is |
-| `make signoff` | every level to GDS and the ECO top, sign-off on each level and on the ECO top (writing `runs/signoff.csv`), then the project's checks on release 1.1 and on release 1.2; passes only with SIGNOFF PASS on all four and every check; `RELEASE=1` runs sign-off under the release bars |
-| `signoff run signoff/NAME.toml` | sign-off of one level (`plane_part`, `map_engine`, `scan_converter`), or of the release 1.2 top (`scan_converter_eco`, after `make eco-final`) |
+| `make signoff` | every level to GDS, sign-off on each level (writing `runs/signoff.csv`), then the project's checks; passes only with SIGNOFF PASS on all three and every check; `RELEASE=1` runs sign-off under the release bars |
+| `signoff run signoff/NAME.toml` | sign-off of one level (`plane_part`, `map_engine`, `scan_converter`) |
+| `make eco-sources`, `make eco-synth` | for a later ECO on the released top: the sources with the patches of `eco/` applied in `build/eco/src`, and their synthesis |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
 `build/` holds every generated file and is never committed.
