@@ -221,12 +221,16 @@ scan flush, four-state reset on RTL and netlist, utilization, channels,
 SLVT, feed points, view corners and spare reach). The layouts were the same
 as those of the working build, DEF for DEF.
 
-The miss comes from run 7's fix. The 27 voxel output flops left
-``vox_valid``'s leaf for one of their own, so that leaf lost 27 loads and
-the ``vox_ready`` registers that stay on it arrive earlier, 391 ps against a
-mean of 440 ps at SS. The next layout puts the output flops on
-``vox_valid``'s leaf instead, which loads it more, and keeps the
-forwarded clock's twin on that leaf's branch.
+The first reading blamed run 7's fix: the 27 voxel output flops left
+``vox_valid``'s leaf for one of their own, and the ``vox_ready`` registers
+might have shared that lightened leaf. A layout that put the output flops
+on ``vox_valid``'s leaf instead (14 moved) kept the forwarded clock within
+13.9 and 8.9 ps at SS and FF, but sign-off's clock check still read the
+skid registers 49.8 ps early at SS (``u_voxel_port.skid[12]`` at 389.2 ps
+against a mean of 439.0 ps), so their early arrival comes from their own
+leaves and that change was not kept. The next step is to hang the
+``vox_ready`` registers on leaves whose arrival at SS lies near the mean,
+as the forwarded clock's fix does for the output flops; it was not made.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +286,10 @@ What was checked and what was not
   Spare checks), ``make handoff`` on the working build (40 files, read back),
   and the mutant draws of every level (``tb/README.rst``,
   ``tests/mutants/README.rst``).
-- The release runs (``signoff run --release``) on the closing run's build: see the README.
+- The release runs (``signoff run --release -j 8``) on the closing run's
+  build, each with its own output folder: SIGNOFF PASS on ``plane_part``
+  (27 passed, 637 s) and ``map_engine`` (26 passed, 1,097 s). The top's
+  cannot pass with its open item.
 - Not run: ``make mutant-proofs`` as a whole (each proof was run on its own
   from a scratch copy), extra DRC draws of windows, and release 2.1.
 

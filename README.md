@@ -43,13 +43,12 @@ level from RTL in 80 minutes and gave SIGNOFF PASS on `plane_part` and
 func, nine of the 60 port registers of `clk_core`, the `vox_ready`
 registers `u_voxel_port.skid[*]`, stand up to 49.0 ps before the mean
 clock arrival, against 44.45 ps (5% of the period). At TT and FF they pass
-(38.4 and 32.8 ps). The clock script had just given the 27 voxel output
-flops a leaf of their own to hold the forwarded clock within 30 ps of
-them, and that took their load off the leaf that the `vox_ready` registers
-share, so those arrive earlier. The miss is listed in `signoff/pending`, and
-the run record Release 2.0 gives the next step. The release runs
-(`signoff run --release` on each level of that build) were started after it;
-the run record Release 2.0 gives their outcome where they ended.
+(38.4 and 32.8 ps). Why their leaves arrive early was not found
+before the session's end. The miss is listed in `signoff/pending`, and the run record Release
+2.0 gives what was tried and the next step. The release runs
+(`signoff run --release` on each level of that build) gave SIGNOFF PASS on
+`plane_part` (27 passed, 637 s) and `map_engine` (26 passed, 1,097 s); the
+top's cannot pass with the miss above.
 `make handoff` hands off release 2.0's views.
 
 The map engine closes setup by 0.002 ps. Its closest paths are input ports
