@@ -228,9 +228,16 @@ on ``vox_valid``'s leaf instead (14 moved) kept the forwarded clock within
 13.9 and 8.9 ps at SS and FF, but sign-off's clock check still read the
 skid registers 49.8 ps early at SS (``u_voxel_port.skid[12]`` at 389.2 ps
 against a mean of 439.0 ps), so their early arrival comes from their own
-leaves and that change was not kept. The next step is to hang the
-``vox_ready`` registers on leaves whose arrival at SS lies near the mean,
-as the forwarded clock's fix does for the output flops; it was not made.
+leaves and that change was not kept. A second layout on the working build gave the 27 ``vox_ready``
+registers (``u_voxel_port.skid*``) a leaf of their own beside them, a twin
+of the output flops' leaf on the same branch. Sign-off's clock and slack
+checks on it passed, the port skew among them (setup +27.8 ps, hold
++3.0 ps), and the forwarded clock stood 8.1 and 4.8 ps from its flops. But
+its spare reach was 27.01 um, set by a repair inverter (``remap4528``) that
+the route stage's repair made after the groups were placed. That change is
+not in the flow, and no clean run was made of it. The next step is that
+leaf with a shorter fill distance at the top, then a clean ``make
+signoff``.
 
 .. list-table::
    :header-rows: 1
