@@ -43,9 +43,10 @@ level from RTL in 80 minutes and gave SIGNOFF PASS on `plane_part` and
 func, nine of the 60 port registers of `clk_core`, the `vox_ready`
 registers `u_voxel_port.skid[*]`, stand up to 49.0 ps before the mean
 clock arrival, against 44.45 ps (5% of the period). At TT and FF they pass
-(38.4 and 32.8 ps). Why their leaves arrive early was not found
-before the session's end. The miss is listed in `signoff/pending`, and the run record Release
-2.0 gives what was tried and the next step. The release runs
+(38.4 and 32.8 ps). On the working build, a leaf of their own beside them
+cured the skew, but that layout's spare reach was 27.01 um, so the change
+is not in the flow. The miss is listed in `signoff/pending`, and the run
+record Release 2.0 gives what was tried and the next step. The release runs
 (`signoff run --release` on each level of that build) gave SIGNOFF PASS on
 `plane_part` (27 passed, 637 s) and `map_engine` (26 passed, 1,097 s); the
 top's cannot pass with the miss above.
