@@ -295,8 +295,9 @@ What was checked and what was not
   ``tests/mutants/README.rst``).
 - The release runs (``signoff run --release -j 8``) on the closing run's
   build, each with its own output folder: SIGNOFF PASS on ``plane_part``
-  (27 passed, 637 s) and ``map_engine`` (26 passed, 1,097 s). The top's
-  cannot pass with its open item.
+  (27 passed, 637 s) and ``map_engine`` (26 passed, 1,097 s), and SIGNOFF
+  FAIL on ``scan_converter`` (28 passed, record included; failed: clocks,
+  the port skew alone; 2,449 s).
 - Not run: ``make mutant-proofs`` as a whole (each proof was run on its own
   from a scratch copy), extra DRC draws of windows, and release 2.1.
 

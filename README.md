@@ -48,8 +48,9 @@ cured the skew, but that layout's spare reach was 27.01 um, so the change
 is not in the flow. The miss is listed in `signoff/pending`, and the run
 record Release 2.0 gives what was tried and the next step. The release runs
 (`signoff run --release` on each level of that build) gave SIGNOFF PASS on
-`plane_part` (27 passed, 637 s) and `map_engine` (26 passed, 1,097 s); the
-top's cannot pass with the miss above.
+`plane_part` (27 passed, 637 s) and `map_engine` (26 passed, 1,097 s), and
+SIGNOFF FAIL on `scan_converter` with that miss alone (28 passed, the
+record check among them; failed: clocks; 2,449 s).
 `make handoff` hands off release 2.0's views.
 
 The map engine closes setup by 0.002 ps. Its closest paths are input ports
