@@ -235,9 +235,16 @@ checks on it passed, the port skew among them (setup +27.8 ps, hold
 +3.0 ps), and the forwarded clock stood 8.1 and 4.8 ps from its flops. But
 its spare reach was 27.01 um, set by a repair inverter (``remap4528``) that
 the route stage's repair made after the groups were placed. That change is
-not in the flow, and no clean run was made of it. The next step is that
-leaf with a shorter fill distance at the top, then a clean ``make
-signoff``.
+not in the flow, and no clean run was made of it. The same leaf with a fill
+distance of 14 um at the top gave 67 groups and a reach of 24.17 um, again
+set by a repair inverter (``remap4971``), but a clock slew of 58.8 ps at TT
+at a trunk repeater (``clkbuf_reach_114``), so it was not kept either.
+Repair inverters made after the groups are placed keep setting the top's
+reach, and each new layout moves the top's tree. The next step is a spare
+pass after the route stage's repair that adds a group for any logic cell
+over 20 um from every group, legalized with the routed cells locked and
+routed incrementally, together with the skid registers' leaf, then a
+clean ``make signoff``.
 
 .. list-table::
    :header-rows: 1
