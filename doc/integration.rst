@@ -408,7 +408,8 @@ Resets
 
 Both resets are active low, asynchronous to every clock, and may be asserted
 at any time. Each must stay asserted for at least 64 ns, which is eight
-reference cycles, with ``ref_clk`` and ``s_axis_aclk`` running. A domain
+reference cycles, with ``ref_clk`` and ``s_axis_aclk`` running;
+``s_axis_aclk`` may stop outside the resets. A domain
 enters reset at most three edges of its own clock after the input falls and
 leaves it three edges after the input rises.
 
@@ -490,8 +491,11 @@ through every chain. The longest chain takes 3,936 shift cycles, 39.4 us at
      - 1,145 each
      - inverted
 
-That is 21,499 scan flops. The reset synchronizers and the clock switch's
-enable flops are on no chain.
+That is 21,499 scan flops. The two asynchronous flops of each reset
+synchronizer and the clock switch's enable flops are on no chain. Each
+synchronizer's third flop, the plain one, is a scan flop on its domain's
+chain; ``scan_mode`` bypasses the synchronizer's output, so shift and
+capture do not depend on it.
 
 Layers and keep-outs
 --------------------

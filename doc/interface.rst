@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      -
-     - fabric clock, 1.0 GHz, asynchronous to every other clock
+     - fabric clock, 1.0 GHz, asynchronous to every other clock; may stop
+       outside the resets
    * - ``s_axis_aresetn``
      - in
      - 1
@@ -95,7 +96,8 @@ Ports
      - out
      - 1
      - ref
-     - the core runs on the locked PLL
+     - the core runs on the locked PLL; rises about three reference cycles
+       after the core starts on the PLL and falls before it leaves it
    * - ``rst_n``
      - in
      - 1
@@ -196,7 +198,8 @@ Where requests meet
    * - a kernel packet during a volume
      - dropped, with ``status_error``, if planes of the current volume are
        still expected. Between volumes it waits, holding the stream, until no
-       voxel is in flight, then writes its table.
+       voxel is in flight (specification, Volumes, geometry and kernels),
+       then writes its table.
    * - a geometry or PLL packet during a volume
      - stored as pending without holding the stream; applies from the next
        volume start.
@@ -205,10 +208,11 @@ Where requests meet
        the output FIFO fills to 48 voxels and issue stops; nothing is
        dropped. Each transfer returns a credit one cycle later.
    * - a PLL settings packet during traffic
-     - the current volume finishes on the old clock. At the next volume start
-       the core drains, moves to ``ref_clk``, ``pll_locked`` falls, the PLL
-       relocks and the core moves back. Voxels are unchanged, only slower
-       while on ``ref_clk``.
+     - stored as pending. At the next volume start, once no voxel of an
+       earlier volume is in flight, ``pll_locked`` falls, the core moves to
+       ``ref_clk``, the PLL relocks and the core moves back. Voxels still in
+       the output FIFO may leave on ``ref_clk`` or on the new clock. Values
+       and order are unchanged, only slower while on ``ref_clk``.
    * - a volume start while the previous volume lacks planes
      - the missing planes are marked missing (read as zero), the previous
        volume finishes, and the new one starts.
@@ -230,8 +234,11 @@ Where requests meet
        taken in consecutive cycles.
    * - a status packet as the first packet after ``s_axis_aresetn`` cut a
        plane packet
-     - the cut sets ``status_error`` first, which is seen at the port, and
-       the status packet then clears it.
+     - the cut sets ``status_error`` first, and the status packet clears it
+       a cycle or two later, possibly microseconds after the reset. A host
+       that must see the cut reads the bit before it sends a status packet,
+       once a voxel of the volume that it resent has left the port
+       (specification, Status).
    * - a status packet and an error in the same cycle
      - the error wins and ``status_error`` stays set. The two never meet at
        the ports, because the parser takes one packet at a time and a cut is
@@ -240,7 +247,9 @@ Where requests meet
    * - a status packet in mid-volume
      - taken in stream order between two plane packets, without waiting for
        the volume. Only ``status_error`` changes: the ring, the geometry,
-       the kernels and every voxel in flight are unchanged.
+       the kernels and every voxel in flight or in the output FIFO are
+       unchanged.
    * - ``rst_n`` during any traffic
-     - voxels in flight are lost, ``vox_valid`` falls, the stream is held
+     - voxels in flight and in the output FIFO are lost, ``vox_valid``
+       falls, the stream is held
        off, and the parser restarts at the next start of packet.

@@ -111,7 +111,11 @@ refill write slots, which take at most one cycle in 16 while voxels are being
 issued. The bench figure ``voxels_per_cycle`` is the number of voxels that
 leave the port divided by the number of ``vox_clk`` cycles from the first to the
 last voxel of the sustained workload. It must be at least 0.9375 with four
-lanes. With ``vox_ready`` high, no refill and full-width rows it is exactly 1.
+lanes. With ``vox_ready`` high, no refill and rows of 37 voxels or more it is
+exactly 1. Shorter rows are paced by the row planner, which takes about 37
+cycles a row, and evaluates a second time, when it is emitted, a row that it
+first evaluated while working on an earlier elevation cell and found to
+belong to a later one.
 At 1.125 GHz this is 1.055e9 voxels/s, or 62.9 volumes/s of a 256-cubed grid.
 
 Floorplan
@@ -489,7 +493,11 @@ PLL settings
 The one data beat holds ``fb_div`` (7:0), ``ref_div`` (11:8) and ``out_div``
 (15:12). The PLL output frequency is ``f_ref * fb_div / (ref_div * out_div)``.
 After reset the control uses 9, 1 and 1, which gives 1.125 GHz from 125 MHz. A
-zero ``ref_div`` or ``out_div`` counts as one.
+zero ``ref_div`` or ``out_div`` counts as one. Settings must give a core clock
+from 125 MHz to 1.125 GHz, the range for which the block is timed and its
+reset length derived (Resets), so ``fb_div`` is never zero. With a zero
+``fb_div`` the PLL never locks and the core stays on ``ref_clk`` with
+``pll_locked`` low, and the next settings packet is still taken.
 
 Status
 ~~~~~~
@@ -510,14 +518,22 @@ works on its data, a few core cycles after the reset reaches the core side
 when the parser is reading data, or later when it is still busy with the
 header (waiting for a ring slot, the PLL, the map engine or the end of a
 volume). Either way the error comes before the parser takes any packet that
-is sent after the reset. A status packet sent after the reset, even as the
-first packet after it, therefore clears that error after it has been seen
-at the port. A packet that the parser had already taken whole raises
-nothing. Packets whose header had not reached the parser, still in the
-input FIFO or its clock crossing when the reset arrives, are emptied with
-the FIFO and raise nothing. A plane lost so is later marked missing like a
-skipped plane. After a fabric reset the host therefore resends from a volume
-start, and reads ``status_error`` before it sends a status packet.
+is sent after the reset, but it may come microseconds after the reset, and a
+status packet sent first clears it a cycle or two after it rises. A packet
+that the parser had already taken whole raises nothing. Packets whose header
+had not reached the parser, still in the input FIFO or its clock crossing
+when the reset arrives, are emptied with the FIFO and raise nothing. A plane
+lost so is later marked missing like a skipped plane, and a kernel packet
+cut so keeps the phases that it wrote.
+
+After a fabric reset the host therefore sends again the last volume whose
+start it had sent, from that volume start, with the geometry bound to it
+and every packet that followed it, kernels and PLL settings included (all
+of them if it had sent no volume start). The cut shows in
+``status_error`` for sure once a voxel of that resent volume has left the
+port, since its volume start is taken only after the cut has raised its
+error. The host reads the bit then, and only after that sends a status
+packet.
 
 In the next-state equation of ``status_error`` an error wins over a clear
 in the same cycle. The two never meet at the ports. The parser takes one
@@ -525,8 +541,8 @@ packet at a time, a clear comes only from a status header, and a cut is seen
 only while a packet is open, so the rule stands in the equation alone.
 
 A status packet changes nothing else. Geometry, kernels, PLL settings, the
-ring and the voxels in flight are the same with or without it, within a
-volume or between volumes. Release 1.1 drops a type-7 packet as an unlisted
+ring and the voxels in flight or in the output FIFO are the same with or
+without it, within a volume or between volumes. Release 1.1 drops a type-7 packet as an unlisted
 type and sets ``status_error``.
 
 Arithmetic
@@ -754,8 +770,11 @@ the stream. A volume starts with a plane packet that has the volume start bit
 set. At that header the parser first completes the previous volume, marking
 its planes that have not arrived as missing. If PLL settings are pending it
 then waits until no voxel of an earlier volume is in flight and applies them
-(see Clocks). It then binds the pending geometry to the new volume, writes it
-into the map engine over the ``cfg_`` port once the map engine is ready for
+(see Clocks). A voxel is in flight from its issue until it reaches the
+combine input register; voxels of an earlier volume still in the output
+FIFO then may leave on ``ref_clk`` or on the new PLL clock, with their
+values and order unchanged. It then binds the pending geometry to the new
+volume, writes it into the map engine over the ``cfg_`` port once the map engine is ready for
 another volume (``cfg_ready``), and pulses ``cfg_start``. The map engine starts
 planning that volume only when it has finished issuing the previous one.
 Geometry sent between volumes therefore applies to the next volume in stream
@@ -787,7 +806,8 @@ volume start bit before the first volume is dropped the same way. A plane
 index that skips ahead marks the skipped planes missing without setting
 ``status_error``, because no packet was seen to fail. A volume start whose
 plane index is not 0 marks the planes below it missing. A volume start packet
-that is dropped or cut short still starts its volume.
+that is dropped or cut short still starts its volume. A volume start dropped
+for its index marks no plane missing and counts as no plane seen.
 
 ``status_error`` stays set until a status packet or ``rst_n`` clears it (see
 Status).
@@ -838,7 +858,10 @@ Clocks
 After reset the core runs on the reference clock. The PLL control programs the
 dividers, waits for lock to be seen high for 16 consecutive reference cycles
 after its synchronizer, and moves the switch to the PLL. ``pll_locked`` shows
-that state. To apply new settings the control moves the core back to the
+that state: it rises about three reference cycles after the core starts on
+the PLL, once the switch's state has crossed back to the control, and falls
+before the core leaves the PLL, so it is never high while the core runs on
+``ref_clk``. To apply new settings the control moves the core back to the
 reference clock, reprograms the PLL and waits for lock again. ``pll_bypass`` is
 a static strap that keeps the PLL powered down and the core on the reference
 clock. A static mux after the switch selects ``clk_ref`` whenever
@@ -949,7 +972,8 @@ A domain enters reset at most three rising edges of its own clock after the
 reset input falls, and leaves it three edges after the input rises. So
 ``s_axis_tready`` is low from the third ``s_axis_aclk`` edge after either
 reset asserts, and ``vox_valid`` from the third core edge after ``rst_n``
-asserts.
+asserts: no beat is accepted and no voxel is transferred at or after that
+edge until the domain leaves reset.
 
 The input FIFO holds 16 words. Each word carries a start-of-packet bit, set
 when the previous accepted beat had ``s_axis_tlast`` or when it is the first
@@ -987,10 +1011,12 @@ database script after the floorplan. Every chain stays on one clock.
      - ``u_plane<k>``
      - ``clk_core``
 
-The reset synchronizers and the clock switch's enable flops use
-``DFFASRHQNx1``, stay off the chains and are bypassed or forced by
-``scan_mode``. Clock gates are ``ICGx*`` cells behind the ``clock_gate``
-wrapper, with the test enable on ``scan_en``. Besides these, the spare flops
+The two asynchronous flops of each reset synchronizer and the clock
+switch's enable flops use ``DFFASRHQNx1``, stay off the chains and are
+bypassed or forced by ``scan_mode``. Each synchronizer's third flop, the
+plain one, is a scan flop on its domain's chain; ``scan_mode`` bypasses the
+synchronizer's output, so shift and capture do not depend on it. Clock
+gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. Besides these, the spare flops
 below are the only flops off the chains. The placement check and the scan
 flush count them apart and fail on any other flop that is not on a chain.
 

@@ -16,10 +16,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDPLL VSSPLL}
 
 # Core grid
-# Rails and M5/M6 straps match the partitions' own, so the top's areas
-# look like a block to the router. M7 straps run over everything and land
-# on the partitions' M6 strap pins. M8 and M9 are a dense mesh under the
-# bumps, derived in the specification's power grid section.
+# Rails and M6 straps match the partitions' own; the M5 pairs stand at
+# twice the partition's pitch (specification, Grids). M7 straps run over
+# everything and land on the partitions' M6 strap pins. M8 and M9 are a
+# dense mesh under the bumps, derived in the specification's power grid
+# section.
 set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]

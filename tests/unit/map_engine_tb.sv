@@ -665,7 +665,7 @@ module map_engine_tb;
     end
   endtask
 
-  // Full-width rows with the output always ready, without refill and with a write always waiting
+  // Rows of 256 voxels with the output always ready, without refill and with a write always waiting
   // With two range lanes a voxel issues every second cycle, so the rates halve.
   task automatic run_workload();
     add_volume(NAMED_GEOMETRY[0], 0, 0);
