@@ -111,7 +111,8 @@ scan-flush-$(1): $$(scan_netlists_$(1))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_flush_rules,$(level))))
 
-# Forwarded clock skew at SS and FF, one session a corner, on the routed top.
+# Forwarded clock skew at SS and FF against every voxel port flop, one session
+# a corner, on the routed top.
 # SKEW_ESTIMATE=1 measures the latest placed top on placement estimates.
 SKEW_CORNERS := slow fast
 skew_dir = $(call level_dir,scan_converter)
@@ -124,7 +125,7 @@ skew_run = CORNER=$(1) DEF=$(skew_def) SPEF="$(skew_spef)" \
   BLOCK_LEFS="$(call block_lef,plane_part) $(call block_lef,map_engine)" \
   BLOCK_LIBS="$(call block_lib,plane_part,$(1)) $(call block_lib,map_engine,$(1))" \
   timeout 1800 openroad -threads 1 -no_init -no_splash -exit scripts/forwarded_clock_skew.tcl > $(skew_log) 2>&1; \
-  grep -E '^(vox_clk arrival|forwarded clock skew)' $(skew_log) || tail -5 $(skew_log); \
+  grep -E '^(voxel port flops|vox_clk arrival|forwarded clock skew)' $(skew_log) || tail -5 $(skew_log); \
   grep -q '^forwarded clock skew .* PASS' $(skew_log)
 
 clock-skew-check:

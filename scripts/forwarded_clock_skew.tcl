@@ -1,4 +1,5 @@
-# Forwarded clock against the voxel port flops, one corner a session
+# Forwarded clock against every voxel port flop, one corner a session: the
+# flops that launch the voxel outputs and the registers that vox_ready reaches
 
 source flow/lib/kit.tcl
 
@@ -37,6 +38,15 @@ if {$::env(SPEF) ne ""} {
 # flop that launches it.
 set block [ord::get_db_block]
 set flops {}
+proc add_flop {name role} {
+  global flops
+  if {[dict exists $flops $name]} {
+    dict set flops $name "[dict get $flops $name], $role"
+  } else {
+    dict set flops $name $role
+  }
+}
+set launching 0
 foreach port [get_ports {vox_data* vox_valid vox_row_end vox_vol_end vox_row_y* vox_row_z*}] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   set flop ""
@@ -55,8 +65,66 @@ foreach port [get_ports {vox_data* vox_valid vox_row_end vox_vol_end vox_row_y* 
     }
   }
   if {$flop eq ""} { error "no flop found behind port [get_full_name $port]" }
-  dict set flops [$flop getName] [get_full_name $port]
+  add_flop [$flop getName] [get_full_name $port]
+  incr launching
 }
+
+# The registers that vox_ready reaches: its fan-out is followed forward
+# through every combinational cell to the first clocked cell on each path.
+# A clock gate on the way stands for the registers that it clocks, found
+# through the clock buffers and inverters behind it.
+proc clocked_by {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      lappend found {*}[clocked_by [[$inst findITerm GCLK] getNet]]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} { lappend found $inst }
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      lappend found {*}[clocked_by [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set ready_net [[$block findBTerm vox_ready] getNet]
+if {$ready_net eq "NULL"} { error "vox_ready has no net" }
+set nets [list $ready_net]
+set seen_nets [dict create [$ready_net getName] 1]
+set cone_cells 0
+set ready_flops {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      foreach flop [clocked_by [[$inst findITerm GCLK] getNet]] { dict set ready_flops [$flop getName] 1 }
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      dict set ready_flops [$inst getName] 1
+    } elseif {[[$inst getMaster] isBlock]} {
+      error "vox_ready reaches the block pin [$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      incr cone_cells
+      if {$cone_cells > 2000} { error "vox_ready's combinational fan-out exceeds 2000 cells" }
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal]} continue
+        set next [$out getNet]
+        if {$next eq "NULL" || [dict exists $seen_nets [$next getName]]} continue
+        dict set seen_nets [$next getName] 1
+        lappend nets $next
+      }
+    }
+  }
+}
+if {![dict size $ready_flops]} { error "vox_ready reaches no register" }
+foreach name [dict keys $ready_flops] { add_flop $name vox_ready }
+puts [format "voxel port flops: %d launching outputs, %d reached from vox_ready through %d cells, %d in all" \
+  $launching [dict size $ready_flops] $cone_cells [dict size $flops]]
 
 # Arrivals of the rising edge, late and early
 # The timing graph must exist before a pin's arrival is asked for, or the
@@ -78,7 +146,7 @@ dict for {name port} $flops {
   lassign [arrivals $pin] late early
   if {$late eq "" || $early eq ""} { error "$name has no clock arrival" }
   set skew [expr {max(abs($port_late - $late), abs($port_early - $early))}]
-  puts [format "  %-44s %-14s late %7.1f early %7.1f skew %5.1f ps" $name $port $late $early $skew]
+  puts [format "  %-44s %-24s late %7.1f early %7.1f skew %5.1f ps" $name $port $late $early $skew]
   if {$skew >= $worst} {
     set worst $skew
     set worst_flop $name
