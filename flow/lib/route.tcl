@@ -13,6 +13,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup {*}$route_setup_repair
 repair_timing -hold -hold_margin $hold_margin
+# Spare groups for logic that the repair placed far from every group
+set spare_topup 1
+source flow/lib/spares.tcl
+set spare_topup 0
 detailed_placement
 global_route -end_incremental
 report_worst_slack -max

@@ -54,6 +54,7 @@ set spare_ties {tiehi TIEHIx1 tielo TIELOx1}
 set spare_tied_high {buf nand2 aoi22 xnor2}
 set spare_pitch 30.0
 set spare_fill_distance 16.0
+set spare_topup_distance 20.0
 set spare_clock {port clk}
 set spare_clear {}
 set spare_regions_kept_clear {}

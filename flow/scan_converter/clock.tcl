@@ -441,6 +441,76 @@ $port_leaf_buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfu
   [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 $port_leaf_buffer setPlacementStatus PLACED
 puts "voxel port flops on a leaf of their own: [llength $port_flops]"
+
+# The registers that vox_ready reaches, other than the output flops, are
+# voxel port flops too, and the forwarded clock must follow them as well.
+# Left to the tree builder, the 27 skid registers stood up to 49 ps before
+# the mean register arrival at SS. They get a leaf of their own, another
+# twin of vox_valid's leaf buffer on the same branch, beside them. The
+# registers are found by following vox_ready forward through combinational
+# cells to the first clocked cell on each path; one behind a clock gate
+# keeps its gate.
+set ready_nets [list [[$block findBTerm vox_ready] getNet]]
+set ready_seen {}
+set ready_flops {}
+while {[llength $ready_nets]} {
+  set net [lindex $ready_nets 0]
+  set ready_nets [lrange $ready_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {$inst in $port_flops || $inst in $ready_flops} continue
+      set clock_net [[$inst findITerm CLK] getNet]
+      set gated 0
+      foreach clock_iterm [$clock_net getITerms] {
+        if {[$clock_iterm isOutputSignal] && [regexp {^ICG} [[[$clock_iterm getInst] getMaster] getName]]} { set gated 1 }
+      }
+      if {!$gated} { lappend ready_flops $inst }
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      if {[[$out getNet] getName] in $ready_seen} continue
+      lappend ready_seen [[$out getNet] getName]
+      lappend ready_nets [$out getNet]
+    }
+  }
+}
+if {![llength $ready_flops]} { error "vox_ready reaches no register off the port leaf" }
+set ready_leaf [odb::dbNet_create $block clknet_voxel_ready]
+$ready_leaf setSigType CLOCK
+set ready_leaf_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_voxel_ready]
+[$ready_leaf_buffer findITerm A] connect $branch
+[$ready_leaf_buffer findITerm Y] connect $ready_leaf
+set xs {}
+set ys {}
+set old_leaves {}
+foreach flop $ready_flops {
+  set clock_pin [$flop findITerm CLK]
+  lappend old_leaves [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $ready_leaf
+  lappend xs [lindex [clock_point $flop] 0]
+  lappend ys [lindex [clock_point $flop] 1]
+}
+# A leaf buffer left with no load goes with its net.
+foreach net [lsort -unique $old_leaves] {
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads == 0 && $driver ne "" && [string match clkbuf_* [$driver getName]]} {
+    puts "removed unloaded leaf buffer [$driver getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+$ready_leaf_buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+$ready_leaf_buffer setPlacementStatus PLACED
+puts "vox_ready registers on a leaf of their own: [llength $ready_flops]"
 set root_net [$port getNet]
 $port disconnect
 # The port buffer that placement put on vox_clk would be left driving

@@ -37,6 +37,11 @@ report_worst_slack -max
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Spare groups for logic that the repair placed far from every group
+set spare_topup 1
+set spare_clear [list [trunk_corridor]]
+source flow/lib/spares.tcl
+set spare_topup 0
 detailed_placement
 global_route -end_incremental
 

@@ -119,6 +119,7 @@ set spare_ties {tiehi TIEHIx1 tielo TIELOx1}
 set spare_tied_high {buf nand2 aoi22 xnor2}
 set spare_pitch 30.0
 set spare_fill_distance 16.0
+set spare_topup_distance 20.0
 set spare_clock {pin u_clock_mux.u_cell Y}
 set spare_regions_kept_clear {clock_root}
 proc trunk_corridor {} {
