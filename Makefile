@@ -7,8 +7,14 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 
-.PHONY: all ci-layout FORCE
-all: plane_part-final map_engine-final scan_converter-final
+.PHONY: all blocks ci-layout FORCE
+# The blocks are laid out first, side by side under -j, and the top in a
+# make of its own, so that it reads the blocks' own views and never the
+# estimates made from their placement, whatever the job count.
+blocks: plane_part-final map_engine-final
+all:
+	@$(MAKE) --no-print-directory blocks
+	@$(MAKE) --no-print-directory scan_converter-final
 FORCE:
 
 # CI: the partition through global placement, its checks and its equivalence
@@ -150,7 +156,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 
 .PHONY: signoff
-signoff: $(foreach level,$(SIGNOFF_LEVELS),$(level)-final)
+signoff:
+	@$(MAKE) --no-print-directory all
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  mkdir -p $(BUILD)/signoff_logs; \
