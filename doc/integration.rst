@@ -16,10 +16,8 @@ Release 2.0 is the current base. It holds the status packet (specification,
 Stream packets, Status) in its RTL and spare groups at every level
 (specification, Spare cells), laid out again from RTL with release 1.1's
 outline, pins, floorplan, power grid, bumps and limits (run record Release
-2.0). In its closing run (commit f997be7) the partitions and the map engine gave
-SIGNOFF PASS and every project check passed, while the top missed one item
-of sign-off's clock checks, the port skew of the ``vox_ready`` registers at
-SS (49.0 ps against 44.45 ps), so release 2.0 is not signed off yet. Release 2.1 will be a metal-only change on
+2.0). In its closing run (commit 67ed671) every level gave SIGNOFF PASS
+and every project check passed. Release 2.1 will be a metal-only change on
 its spare cells, so its cells, places and fill will be release 2.0's.
 Figures below that name release 1.1's closing run (commit 8911c61) were not
 measured again unless the text says so. What stays open, surviving mutants
@@ -256,8 +254,9 @@ has its own tree inside.
      - ``s_axis_aclk`` on the west edge
      - the write side of the input FIFO, beside the west pins
    * - forwarded, ``clk_vox``
-     - a twin of the buffer that drives the voxel port flops' leaf, fed from
-       the same branch and placed beside it
+     - a twin of the leaf buffers of the voxel port flops (the output flops
+       and the ``vox_ready`` registers, each set on a leaf of its own), fed
+       from the same branch and placed beside them
      - ``vox_clk`` on the east edge
 
 The PLL's Liberty has no arc through ``clk_out``, so the constraints create
@@ -267,9 +266,10 @@ the closing run on commit 8911c61 (run record release_1_1) the core clock
 reached the top's registers 356.2 to 504.9 ps after the PLL output at SS and
 227.8 to 323.5 ps at FF, and the blocks' registers 347.1 to 456.1 ps and
 222.6 to 291.1 ps. On the same layout ``vox_clk`` arrived 447.3 ps (late)
-after it at SS and 280.7 ps at FF. ``vox_clk`` leaves within 5.1 ps of the
-voxel port flops' clock at SS and 2.3 ps at FF, against the 30 ps that the
-requirements allow.
+after it at SS and 280.7 ps at FF. In the closing run of release 2.0
+(commit 67ed671) ``vox_clk`` leaves within 8.3 ps at SS and 5.2 ps at FF
+of the clock of every voxel port flop, the output flops and the registers
+that ``vox_ready`` reaches, against the 30 ps that the requirements allow.
 
 Port budgets
 ------------

@@ -464,13 +464,36 @@ this file explain the runs that decided something.
      - not recorded
      - 0
      - blocks 54.38% and 60.37%
-   * - ``release_2_0``, closing run
+   * - ``release_2_0``, first closing run
      - every level from a clean checkout, commit f997be7
      - ``make signoff``, status 2: top fails port skew at SS (49.0 ps
        against 44.45 ps), every project check passes
      - sign-off: top 16.4, blocks 14.2 and 0.002
      - 0
      - sign-off: top 8.6, blocks 8.4 and 6.2
+     - not recorded
+     - 0
+     - blocks 54.38% and 60.37%
+   * - ``release_2_0``, rebuild of 2def0c9
+     - every level with the first closing run's flow, for the forwarded
+       clock check over every voxel port flop
+     - GDS and views at every level; the check fails at SS (41.1 ps, the
+       ``vox_ready`` registers)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - as the first closing run
+   * - ``release_2_0``, closing run
+     - every level from a clean checkout, commit 67ed671: the ``vox_ready``
+       registers on a leaf of their own, spare top-up after the route
+       stage's repair
+     - ``make signoff``, status 0: SIGNOFF PASS at every level, every
+       project check passes
+     - sign-off: top 32.5, blocks 14.2 and 0.002
+     - 0
+     - sign-off: top 4.2, blocks 8.4 and 6.2
      - not recorded
      - 0
      - blocks 54.38% and 60.37%

@@ -253,6 +253,23 @@ net. The clock step now drives ``vox_clk`` from a twin of that leaf's buffer,
 fed from the same net, and on the routed top with extracted parasitics the
 check gives 11.5 ps at SS and 8.1 ps at FF.
 
+The check then measured only the flops that launch the voxel outputs. It
+now also follows ``vox_ready`` forward through combinational cells, and
+through any clock gate to the registers that the gate clocks, to the first
+clocked cell on each path, and compares ``vox_clk`` with every flop so
+found as well. On the release 2.0 layout (commit 2def0c9, rebuilt with its
+own flow) it finds 55 voxel port flops, the 27 launching flops among them,
+and fails, which is its failure on a bad input:
+
+.. code-block:: text
+
+   voxel port flops: 27 launching outputs, 55 reached from vox_ready through 191 cells, 55 in all
+   forwarded clock skew slow FAIL: 41.1 ps at u_voxel_port.skid\[2\]$_DFFE_PP_ over 55 flops (limit 30 ps)
+   forwarded clock skew fast PASS: 28.0 ps at u_voxel_port.skid\[2\]$_DFFE_PP_ over 55 flops (limit 30 ps)
+
+The launching flops alone stood within 7.9 ps there. The figures after the
+clock tree's change are in the run record Release 2.0.
+
 Channel widths
 --------------
 

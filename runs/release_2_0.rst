@@ -201,13 +201,13 @@ paths are port paths whose budget is fixed by the specification, the
 flow's ECO cannot speed their hold buffers without breaking hold at FF, and
 the 60% target leaves no room for the wider repair that gave +1.27 ps.
 
-Closing run
------------
+First closing run
+-----------------
 
 ``make signoff`` with eight threads on a fresh clone of commit f997be7,
 with an empty ``build/``, rebuilt every level in 10 minutes and ran
 sign-off and the project's checks in 70 more; it ended with status 2
-(runs/excerpts/release_2_0_signoff.txt):
+(runs/excerpts/release_2_0_first_closing.txt):
 
 .. code-block:: text
 
@@ -292,6 +292,123 @@ partition reads 68.5 mW where the top bench's activity gave 66.6 mW.
 
 CI (``.ci/run``) on a fresh clone of f997be7 with an empty ``HOME``: 9
 passed, 0 failed, 19 min 44 s.
+
+Every voxel port flop
+---------------------
+
+The requirements ask for the forwarded clock within 30 ps of the voxel port
+flops' clock arrival. The project's check compared ``vox_clk`` with the 27
+flops that launch the voxel outputs only, and the registers that
+``vox_ready`` reaches, the skid registers that sign-off's port skew found
+early, were never measured. The check now also follows ``vox_ready``
+forward to every register it reaches (run record Checks, Forwarded clock
+skew). Run on the release 2.0 layout first, rebuilt from commit 2def0c9,
+whose flow is that of the first closing run, it found 55 voxel port flops
+and failed at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SS
+     - FF
+     - worst flop
+   * - release 2.0, commit 2def0c9
+     - 41.1 ps, FAIL
+     - 28.0 ps
+     - ``u_voxel_port.skid[2]``
+   * - after the change, commit 67ed671
+     - 8.3 ps
+     - 5.2 ps
+     - ``u_voxel_port.skid[16]``
+
+On the release 2.0 layout the 27 launching flops stood within 7.9 ps of
+``vox_clk`` at SS, while ``skid_valid`` and most of the skid registers
+arrived about 41 ps before it (416.0 ps late arrival against 457.1 ps).
+
+The change is the one tried on the working build of the first closing run,
+with a cure for the spare reach that it broke:
+
+- The clock step follows ``vox_ready`` forward through combinational cells
+  to the registers it reaches, and hangs those not on the output flops'
+  leaf (the 26 skid registers, ``skid_valid`` and ``credit_return``, 28 in
+  all, none behind a clock gate) on a twin of ``vox_valid``'s leaf buffer
+  on the same branch, beside them. The leaf buffer that they left
+  (``clkbuf_leaf_91_net3266``) drove nothing more and went with its net.
+- The route stage's repair had again made an inverter (``remap4447``)
+  27.41 um from every spare group. After that repair, each level now adds a
+  group for any logic cell farther than 20 um from every group, at the
+  nearest room, legalized with the repair's cells before detailed routing;
+  its flops join the leaf of the nearest register that the ungated core
+  clock reaches through buffers alone, since the tree is built by then. The
+  top added one group (59 in all), the blocks none, and the blocks'
+  layouts stayed the same, DEF for DEF.
+
+One working-build run checked it (sign-off's slack, clocks and electrical
+checks on the top: setup +32.5 ps, hold +4.2 ps, port skew 13.2 ps at SS),
+and a clean run followed.
+
+A first attempt at that build ran ``make -j 3`` from an empty ``build/``.
+The top's synthesis then read the partition's own views and the map
+engine's placement estimates, which existed at that moment, and the top's
+hold stage stopped on -189 ps of setup at the map engine's ports. The
+Makefile now builds the blocks first and the top in a make of its own.
+
+Closing run
+-----------
+
+``make signoff`` with eight threads on a fresh clone of commit 67ed671,
+with an empty ``build/``, rebuilt every level and signed it off in 50
+minutes 27 seconds, with status 0 (``runs/excerpts/release_2_0_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS plane_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS map_engine: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS scan_converter: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every project check passed. The layouts are those of the working build,
+DEF for DEF, and the blocks' are those of the first closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing run, 67ed671
+     - first closing run, f997be7
+   * - top setup, hold
+     - +32.5 ps, +4.2 ps
+     - +16.4 ps, +8.6 ps
+   * - top port skew of ``clk_core`` at SS, TT, FF
+     - 13.2, 9.5, 7.2 ps (limit 44.45)
+     - 49.0, 38.4, 32.8 ps
+   * - forwarded clock at SS and FF, every voxel port flop
+     - 8.3 and 5.2 ps over 55 flops
+     - 41.1 and 28.0 ps over 55 flops on the rebuild from 2def0c9 (output
+       flops alone 7.9 and 4.8)
+   * - top clock slew at TT, project check
+     - 42.2 ps
+     - 44.4 ps
+   * - top spare groups, reach
+     - 59, 14.20 um
+     - 58, 14.34 um
+   * - top cells, cell area
+     - 19,075, 3,199.2 um2
+     - 18,646, 3,155.4 um2
+   * - static IR drop, top
+     - 1.23% VDD, 0.97% VSS
+     - 1.23% VDD, 0.97% VSS
+   * - flat timing, SS func registers
+     - setup +14.0 ps, hold +19.7 ps
+     - setup +14.0 ps, hold +23.7 ps
+   * - blocks
+     - unchanged: setup +14.2 and +0.002 ps, hold +8.4 and +6.2 ps
+     - the same
+
+The top's hold margin fell from +8.6 to +4.2 ps, at the hold repair's
+4 ps aim, and its setup rose by 16 ps; neither was traced further. Of the
+55 flops, the launching ones stand within 7.5 ps of ``vox_clk`` at SS and
+the ``vox_ready`` registers within 8.3 ps.
 
 What was checked and what was not
 ---------------------------------

@@ -25,19 +25,19 @@ plane_part,timed_endpoints,10694
 plane_part,wire_length_um,101071
 scan_converter,bench_steady_voxels_per_cycle,1
 scan_converter,bench_voxels_per_cycle,0.964539
-scan_converter,cell_area_um2,3155.43
+scan_converter,cell_area_um2,3199.16
 scan_converter,core_area_um2,107897
 scan_converter,die_area_um2,109350
 scan_converter,excepted_endpoints,1033
 scan_converter,exceptions,23
-scan_converter,hold_slack_ns,0.008553
+scan_converter,hold_slack_ns,0.004245
 scan_converter,max_delays_ns,14.889
 scan_converter,period_ns,8
-scan_converter,power_mw,297.516
-scan_converter,setup_slack_ns,0.016365
+scan_converter,power_mw,297.535
+scan_converter,setup_slack_ns,0.032465
 scan_converter,synth_cells,13268
 scan_converter,timed_endpoints,29707
-scan_converter,wire_length_um,237184
+scan_converter,wire_length_um,235142
 scan_converter-eco,bench_steady_voxels_per_cycle,1
 scan_converter-eco,bench_voxels_per_cycle,0.964539
 scan_converter-eco,cell_area_um2,3148.51

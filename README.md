@@ -30,54 +30,51 @@ NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an XNOR2, two plain
 `DFFHQNx1` and the group's own ties), named `spare_*`, inputs tied and
 outputs open, on a 30 um grid over its logic so that every logic cell lies
 within 25 um of a group. They are inserted after the scan stitch and before
-the clock tree, stay out of halos, blockages, the repeater bays and the clock
-trunk's corridor, and join the top's placement regions. Each spare flop is
+the clock tree, with a further group after the route stage's repair beside
+any new logic more than 20 um from every group (the top adds one, the
+blocks none). They stay out of halos, blockages, the repeater bays and the
+clock trunk's corridor, and join the top's placement regions. Each spare flop is
 clocked from the level's ungated core clock (specification, Spare cells;
 pictures in `runs/*_spares.png`).
 
-Release 2.0 is not signed off yet. `make signoff` on a fresh clone of
-commit f997be7, with an empty `build/` and eight threads, rebuilt every
-level from RTL in 80 minutes and gave SIGNOFF PASS on `plane_part` and
-`map_engine`, and every project check passed, the spare reach among them.
-`scan_converter` gave SIGNOFF FAIL on one item of its clocks check: at SS in
-func, nine of the 60 port registers of `clk_core`, the `vox_ready`
-registers `u_voxel_port.skid[*]`, stand up to 49.0 ps before the mean
-clock arrival, against 44.45 ps (5% of the period). At TT and FF they pass
-(38.4 and 32.8 ps). On the working build, a leaf of their own beside them
-cured the skew, but that layout's spare reach was 27.01 um, so the change
-is not in the flow. The miss is listed in `signoff/pending`, and the run
-record Release 2.0 gives what was tried and the next step. The release runs
-(`signoff run --release` on each level of that build) gave SIGNOFF PASS on
-`plane_part` (27 passed, 637 s) and `map_engine` (26 passed, 1,097 s), and
-SIGNOFF FAIL on `scan_converter` with that miss alone (28 passed, the
-record check among them; failed: clocks; 2,449 s).
+`make signoff` on a fresh clone of commit 67ed671, with an empty `build/`
+and eight threads, rebuilt every level from RTL and signed it off in 50
+minutes, with status 0: SIGNOFF PASS on `plane_part` (26 passed),
+`map_engine` (25 passed) and `scan_converter` (28 passed), and every
+project check passed. The release runs (`signoff run --release`) on that
+build are recorded in the run record Release 2.0.
 `make handoff` hands off release 2.0's views.
+
+The voxel port flops are the 27 flops that launch the voxel outputs and the
+registers that `vox_ready` reaches. The top's clock step puts the launching
+flops and the other `vox_ready` registers on leaves of their own beside
+them, twins on the branch that also drives `vox_clk`, so the forwarded
+clock stands within 8.3 ps at SS and 5.2 ps at FF of all 55, and sign-off's
+port skew of `clk_core` is 13.2 ps at SS against 44.45 ps.
 
 The map engine closes setup by 0.002 ps. Its closest paths are input ports
 whose budget counts from the mean clock arrival at its registers, and with
 the spare groups and the route stage's repair limited to failing paths,
 which holds the block at its 60% utilization, release 1.1's +2.5 ps fell to
 almost nothing (run record Release 2.0, The map engine's closest path). The
-top's setup margin fell from +32.4 to +16.4 ps, since the spare groups, the
-bay rule and the port flops' leaf moved its critical paths, and its hold
-rose from +5.0 to +8.6 ps.
+top's hold margin is +4.2 ps, against +5.0 ps in release 1.1.
 
 | target | limit | release 2.0 | release 1.1 |
 |---|---|---|---|
-| sign-off, every level | SIGNOFF PASS | `plane_part` and `map_engine` pass; `scan_converter` fails port skew at SS (49.0 ps against 44.45 ps) | pass; also under the release bars |
+| sign-off, every level | SIGNOFF PASS | pass at every level (closing run) | pass; also under the release bars |
 | `plane_part` timing, SS and FF | no negative slack | setup +14.2 ps, hold +8.4 ps | setup +6.5 ps, hold +9.3 ps |
 | `map_engine` timing, SS and FF | no negative slack | setup +0.002 ps, hold +6.2 ps | setup +2.5 ps, hold +5.3 ps |
-| top timing at SS and FF, every mode | no negative slack | setup +16.4 ps, hold +8.6 ps | setup +32.4 ps, hold +5.0 ps |
+| top timing at SS and FF, every mode | no negative slack | setup +32.5 ps, hold +4.2 ps | setup +32.4 ps, hold +5.0 ps |
 | static IR drop, top | 1.4% a rail | 1.23% on VDD at the elevation table, 0.97% on VSS at `u_plane0` | 1.23% on VDD, 0.94% on VSS |
 | static IR drop, partition and map engine | | 0.45% and 0.28% | 0.45% and 0.30% |
-| clock slew at every clock pin, project target | 50 ps at TT | top 44.4 ps, partition 37.2 ps, map engine 39.1 ps | top 45.7 ps, partition 44.8 ps, map engine 45.1 ps |
-| forwarded clock against the voxel flops | within 30 ps at SS and FF | 7.9 ps and 4.8 ps | 5.1 ps and 2.3 ps |
-| flat timing across the levels, register paths | no negative slack | SS func +14.0 ps setup, +23.7 ps hold; FF func +8.6 ps hold | SS func +11.2 ps setup, +19.3 ps hold; FF func +6.0 ps hold |
+| clock slew at every clock pin, project target | 50 ps at TT | top 42.2 ps, partition 37.2 ps, map engine 39.1 ps | top 45.7 ps, partition 44.8 ps, map engine 45.1 ps |
+| forwarded clock against every voxel port flop, the `vox_ready` registers included | within 30 ps at SS and FF | 8.3 ps and 5.2 ps over 55 flops | 5.1 ps and 2.3 ps over the 27 output flops alone; the `vox_ready` registers were not measured |
+| flat timing across the levels, register paths | no negative slack | SS func +14.0 ps setup, +19.7 ps hold; FF func +8.6 ps hold | SS func +11.2 ps setup, +19.3 ps hold; FF func +6.0 ps hold |
 | `plane_part` utilization | 54% | 54.38% | 54.16% |
 | `map_engine` utilization | 60% | 60.37% | 59.71% |
-| spare reach, largest distance from a logic cell to its nearest group | 25 um | partition 17.95 um, map engine 14.34 um, top 14.34 um | no spares |
-| spare groups (cells, share of the level's cells and cell area) | | partition 18 (288, 2.22%, 1.71%); map engine 22 (352, 1.31%, 0.84%); top 58 (928, 4.98%, 3.54%) | |
-| spare flops | only flops off the chains besides the reset synchronizers and clock switch | 36, 44 and 116, counted apart by the placement check and the scan flush, each clocked from its level's ungated core clock | |
+| spare reach, largest distance from a logic cell to its nearest group | 25 um | partition 17.95 um, map engine 14.34 um, top 14.20 um | no spares |
+| spare groups (cells, share of the level's cells and cell area) | | partition 18 (288, 2.22%, 1.71%); map engine 22 (352, 1.31%, 0.84%); top 59 (944, 4.95%, 3.55%) | |
+| spare flops | only flops off the chains besides the reset synchronizers and clock switch | 36, 44 and 118, counted apart by the placement check and the scan flush, each clocked from its level's ungated core clock | |
 | channels between partitions | at most 12 um | 11.934 um and 10.53 um | the same |
 | scan chains | every chain shifts through | 14 chains at the top, 21,499 scan flops | the same |
 | status packet | every case passes in the top bench's twelve runs and fails on release 1.1's parser | 9 cases in runs 2, 5, 8 and 9, S1 and S2 among them | |
@@ -86,7 +83,6 @@ rose from +5.0 to +8.6 ps.
 
 Open, in `signoff/pending`:
 
-- the top's port skew at SS above.
 - surviving mutants without a killing test. In the default draws: the top's
   four of release 1.1 (the active geometry's clock gate, the row engine's
   `busy`, the input FIFO's `fabric_running` and the clock switch's
