@@ -410,18 +410,32 @@ The top's hold margin fell from +8.6 to +4.2 ps, at the hold repair's
 55 flops, the launching ones stand within 7.5 ps of ``vox_clk`` at SS and
 the ``vox_ready`` registers within 8.3 ps.
 
+The release runs (``signoff run --release -j 8``) on this build, each with
+its own output folder, gave SIGNOFF PASS on ``plane_part`` (27 passed,
+302 s), ``map_engine`` (26 passed, 663 s) and ``scan_converter`` (29
+passed, the record check among them, 1,352 s). ``make handoff`` on the same
+layouts wrote and read back 40 files. CI (``.ci/run``) on a fresh clone of
+commit 686f050 with an empty ``HOME``: 9 passed, 0 failed, 12 min 6 s.
+After 67ed671 that commit changes the Makefile, which now builds the
+blocks before the top in a make of its own, and documents and records. The
+closing run's serial make built the levels in that order too, and the
+working build, made blocks first, holds the same layouts, DEF for DEF.
+
 What was checked and what was not
 ---------------------------------
 
-- Run: the closing run above, CI, the spare checks' bad inputs (run record
-  Spare checks), ``make handoff`` on the working build (40 files, read back),
-  and the mutant draws of every level (``tb/README.rst``,
-  ``tests/mutants/README.rst``).
-- The release runs (``signoff run --release -j 8``) on the closing run's
-  build, each with its own output folder: SIGNOFF PASS on ``plane_part``
-  (27 passed, 637 s) and ``map_engine`` (26 passed, 1,097 s), and SIGNOFF
-  FAIL on ``scan_converter`` (28 passed, record included; failed: clocks,
-  the port skew alone; 2,449 s).
+- Run for the first closing run: that run, CI, the spare checks' bad
+  inputs (run record Spare checks), ``make handoff`` on its working build,
+  the mutant draws of every level (``tb/README.rst``,
+  ``tests/mutants/README.rst``), and its release runs: SIGNOFF PASS on
+  ``plane_part`` and ``map_engine`` and SIGNOFF FAIL on ``scan_converter``
+  on the port skew alone.
+- Run for the closing run: the forwarded clock check on the rebuilt
+  release 2.0 layout (its failure on a bad input), one working-build
+  layout with sign-off's slack, clocks and electrical checks on the top,
+  the closing run, its release runs, ``make handoff`` and CI, each above.
+  The RTL did not change between the two runs, and the benches only in a
+  comment; sign-off's mutant checks on the default draws passed in the
+  closing run, and the draws of seeds 11 to 13 were not run again.
 - Not run: ``make mutant-proofs`` as a whole (each proof was run on its own
   from a scratch copy), extra DRC draws of windows, and release 2.1.
-

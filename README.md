@@ -41,8 +41,11 @@ pictures in `runs/*_spares.png`).
 and eight threads, rebuilt every level from RTL and signed it off in 50
 minutes, with status 0: SIGNOFF PASS on `plane_part` (26 passed),
 `map_engine` (25 passed) and `scan_converter` (28 passed), and every
-project check passed. The release runs (`signoff run --release`) on that
-build are recorded in the run record Release 2.0.
+project check passed. The release runs (`signoff run --release -j 8` on
+each level of that build) gave SIGNOFF PASS on `plane_part` (27 passed,
+302 s), `map_engine` (26 passed, 663 s) and `scan_converter` (29 passed,
+the record check among them, 1,352 s). CI (`.ci/run`) on a fresh clone of
+commit 686f050 with an empty `HOME`: 9 passed, 0 failed, 12 min 6 s.
 `make handoff` hands off release 2.0's views.
 
 The voxel port flops are the 27 flops that launch the voxel outputs and the
@@ -61,7 +64,7 @@ top's hold margin is +4.2 ps, against +5.0 ps in release 1.1.
 
 | target | limit | release 2.0 | release 1.1 |
 |---|---|---|---|
-| sign-off, every level | SIGNOFF PASS | pass at every level (closing run) | pass; also under the release bars |
+| sign-off, every level | SIGNOFF PASS | pass at every level (closing run); also under the release bars | pass; also under the release bars |
 | `plane_part` timing, SS and FF | no negative slack | setup +14.2 ps, hold +8.4 ps | setup +6.5 ps, hold +9.3 ps |
 | `map_engine` timing, SS and FF | no negative slack | setup +0.002 ps, hold +6.2 ps | setup +2.5 ps, hold +5.3 ps |
 | top timing at SS and FF, every mode | no negative slack | setup +32.5 ps, hold +4.2 ps | setup +32.4 ps, hold +5.0 ps |
