@@ -244,7 +244,7 @@ and sizes).
 | clock slew at register pins | 60 ps at TT | top 27.8 ps, partition 26.2 ps, map engine 31.2 ps | closing run |
 | clock slew at every clock pin, project target | 50 ps at TT | top 45.7 ps, partition 44.8 ps, map engine 45.1 ps; no pin over | `make clock-slew-check`, closing run |
 | flat timing across the levels | no negative slack on register paths | SS func +11.2 ps setup, +19.3 ps hold; FF func +6.0 ps hold; every mode passes | `make flat-timing`, closing run |
-| forwarded clock against the voxel flops | within 30 ps at SS and FF | 5.1 ps and 2.3 ps | `make clock-skew-check`, closing run |
+| forwarded clock against the voxel output flops | within 30 ps at SS and FF of every voxel port flop | 5.1 ps and 2.3 ps over the 27 output flops; the `vox_ready` registers were not measured | `make clock-skew-check`, closing run |
 | `plane_part` utilization | 54% | 54.16% | `make utilization-check`, closing run |
 | `map_engine` utilization | 60% | 59.71% | `make utilization-check`, closing run |
 | channels between partitions | at most 12 um | 11.934 um and 10.53 um | `make channel-check`, closing run |
