@@ -182,8 +182,9 @@ and the run that shows it. The runs are those of the top-level testbench
      - No RTL change, since the change may add no register. The
        specification now says that a fabric reset cuts only the packet whose
        header the parser has taken, that packets still in the FIFO are lost
-       without an error, and that the host resends from a volume start and
-       reads ``status_error`` before it sends a status packet.
+       without an error, and that the host sends again every packet that the
+       reset may have cut or emptied and reads ``status_error`` before it
+       sends a status packet.
      - Bench test ``status_lost`` (run 9 of the top bench): five of its
        twelve trials lose a plane whose header and up to two beats were
        taken at the port, with ``status_error`` clear.

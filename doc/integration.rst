@@ -430,8 +430,8 @@ leaves it three edges after the input rises.
 After ``rst_n`` alone the kernels must be sent again before the next volume.
 A status packet also clears ``status_error``. ``s_axis_aresetn`` does not,
 and a packet that it cuts sets the bit. What each reset does alone is given
-in the specification (Resets), and the status packet in the specification
-(Status).
+in the specification (Resets), and the status packet and what the host sends
+again after ``s_axis_aresetn`` in the specification (Status).
 
 Scan chains
 -----------

@@ -227,6 +227,8 @@ Where requests meet
        and always before any packet sent after the reset is taken. A plane
        that the parser had already taken whole is kept and sets nothing.
        Packets whose header was still in the FIFO are lost and set nothing.
+       What the host sends again, and which volumes then leave the port
+       twice, is in the specification (Status).
    * - a status packet behind a packet that sets ``status_error``
      - the status packet clears it, whatever the time between the two.
    * - a status packet ahead of a packet that sets ``status_error``
@@ -237,8 +239,8 @@ Where requests meet
      - the cut sets ``status_error`` first, and the status packet clears it
        a cycle or two later, possibly microseconds after the reset. A host
        that must see the cut reads the bit before it sends a status packet,
-       once a voxel of the volume that it resent has left the port
-       (specification, Status).
+       once the voxel of the marker volume that leads what it sends again
+       has left the port (specification, Status).
    * - a status packet and an error in the same cycle
      - the error wins and ``status_error`` stays set. The two never meet at
        the ports, because the parser takes one packet at a time and a cut is

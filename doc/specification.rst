@@ -526,14 +526,43 @@ when the reset arrives, are emptied with the FIFO and raise nothing. A plane
 lost so is later marked missing like a skipped plane, and a kernel packet
 cut so keeps the phases that it wrote.
 
-After a fabric reset the host therefore sends again the last volume whose
-start it had sent, from that volume start, with the geometry bound to it
-and every packet that followed it, kernels and PLL settings included (all
-of them if it had sent no volume start). The cut shows in
-``status_error`` for sure once a voxel of that resent volume has left the
-port, since its volume start is taken only after the cut has raised its
-error. The host reads the bit then, and only after that sends a status
-packet.
+After a fabric reset the host sends again every packet that the reset may
+have cut or emptied: every packet with a beat among the last 17 beats
+accepted at the port before ``s_axis_aresetn`` fell, or with a beat accepted
+after it fell (Resets gives the bound). Packets further back were taken
+whole. The restart point is the oldest of these packets, or the start of its
+volume when it is a plane packet or was sent between two planes of one
+volume. The host then sends, in this order:
+
+1. a marker volume: a geometry of one plane and a grid of one voxel (within
+   the host's rules under Geometry), then plane 0 with the volume start bit
+   and its 1024 data beats. Its start ends any volume left open, marking the
+   planes that had not arrived as missing, so that kernel packets are taken
+   again after it;
+2. the last range, azimuth and elevation kernels sent before the restart
+   point, since a kernel packet that the reset cut leaves its table half
+   written, and a volume uses the tables in effect when its start is taken;
+3. the last geometry sent before the restart point (all zeros if none was),
+   which the marker volume's geometry has replaced;
+4. every packet from the restart point on, in stream order, status packets
+   excepted.
+
+PLL settings sent before the restart point need not be sent again: the
+parser took them whole, and any still pending apply at the marker volume's
+start.
+
+At the port, volumes started before the restart point come out once, as
+the reset did not touch them. Every volume that leaves the port after them
+and before the marker volume's voxel is a first copy of a volume that the
+host sends again. A first copy may have planes that the reset cut or
+emptied marked missing, and it cannot be told from a whole one at the port,
+so these volumes and the marker volume's voxel are dropped behind the port.
+The copies that follow the marker volume are whole.
+
+The cut shows in ``status_error`` for sure once the marker volume's voxel
+has left the port, since the cut raises its error before the parser takes
+the marker volume's geometry, the first packet sent after the reset. The
+host reads the bit then, and only after that sends a status packet.
 
 In the next-state equation of ``status_error`` an error wins over a clear
 in the same cycle. The two never meet at the ports. The parser takes one
@@ -982,10 +1011,16 @@ reset asserts, and ``vox_valid`` from the third core edge after ``rst_n``
 asserts: no beat is accepted and no voxel is transferred at or after that
 edge until the domain leaves reset.
 
-The input FIFO holds 16 words. Each word carries a start-of-packet bit, set
-when the previous accepted beat had ``s_axis_tlast`` or when it is the first
-beat after ``s_axis_aresetn``. Beats that the parser drops while it looks for
-the next start of packet after a reset do not set ``status_error``.
+The input FIFO holds 16 words. It accepts a beat only when an entry is free
+for it, so the beat in its input register counts among the 16, and the
+parser's word register at its output holds one more. At most 17 beats that
+the port has accepted therefore wait for the parser at any time, and a
+fabric reset can lose only these and any beat accepted after
+``s_axis_aresetn`` falls (see Status). Each word carries a start-of-packet
+bit, set when the previous accepted beat had ``s_axis_tlast`` or when it is
+the first beat after ``s_axis_aresetn``. Beats that the parser drops while it
+looks for the next start of packet after a reset do not set
+``status_error``.
 ``s_axis_aresetn`` does not clear ``status_error``. The packet that it cuts
 sets the bit before the parser takes any packet sent after the reset, so a
 status packet sent after the reset clears it (see Status).
