@@ -239,8 +239,8 @@ Where requests meet
      - the cut sets ``status_error`` first, and the status packet clears it
        a cycle or two later, possibly microseconds after the reset. A host
        that must see the cut reads the bit before it sends a status packet,
-       once the voxel of the marker volume that leads what it sends again
-       has left the port (specification, Status).
+       once the marker volume that leads what it sends again has left the
+       port (specification, Status).
    * - a status packet and an error in the same cycle
      - the error wins and ``status_error`` stays set. The two never meet at
        the ports, because the parser takes one packet at a time and a cut is

@@ -530,15 +530,21 @@ After a fabric reset the host sends again every packet that the reset may
 have cut or emptied: every packet with a beat among the last 17 beats
 accepted at the port before ``s_axis_aresetn`` fell, or with a beat accepted
 after it fell (Resets gives the bound). Packets further back were taken
-whole. The restart point is the oldest of these packets, or the start of its
-volume when it is a plane packet or was sent between two planes of one
-volume. The host then sends, in this order:
+whole. A volume spans the packets from its start, the plane packet with the
+volume start bit, through its plane E-1, or up to the next volume start when
+the host sends that first. The restart point is the start of the volume
+whose span holds the oldest of these packets, or that packet itself when no
+volume's span holds it. A volume with planes still to be sent when the reset
+falls thus starts again at the restart point even when the reset touched
+none of its packets: the marker volume below ends it, and its planes sent
+after the marker volume would be dropped for their index. The host then
+sends, in this order:
 
-1. a marker volume: a geometry of one plane and a grid of one voxel (within
-   the host's rules under Geometry), then plane 0 with the volume start bit
-   and its 1024 data beats. Its start ends any volume left open, marking the
-   planes that had not arrived as missing, so that kernel packets are taken
-   again after it;
+1. a marker volume: a geometry of one plane and a grid of one voxel, or of
+   another size as below (within the host's rules under Geometry), then
+   plane 0 with the volume start bit and its 1024 data beats. Its start ends
+   any volume left open, marking the planes that had not arrived as missing,
+   so that kernel packets are taken again after it;
 2. the last range, azimuth and elevation kernels sent before the restart
    point, since a kernel packet that the reset cut leaves its table half
    written, and a volume uses the tables in effect when its start is taken;
@@ -551,18 +557,23 @@ PLL settings sent before the restart point need not be sent again: the
 parser took them whole, and any still pending apply at the marker volume's
 start.
 
-At the port, volumes started before the restart point come out once, as
-the reset did not touch them. Every volume that leaves the port after them
-and before the marker volume's voxel is a first copy of a volume that the
-host sends again. A first copy may have planes that the reset cut or
-emptied marked missing, and it cannot be told from a whole one at the port,
-so these volumes and the marker volume's voxel are dropped behind the port.
-The copies that follow the marker volume are whole.
+At the port, volumes started before the restart point come out once, as the
+reset did not touch them. Every volume that leaves the port after them and
+before the marker volume is a first copy of a volume that the host sends
+again. A first copy may have planes that the reset cut or emptied marked
+missing, and it cannot be told from a whole one at the port, so these
+volumes and the marker volume are dropped behind the port. The copies that
+follow the marker volume are whole. Behind the port the marker volume is
+told by its size: it is the first volume of one voxel after the volumes
+started before the restart point. A host that sends again a volume of one
+voxel gives the marker volume a grid of another size that none of the
+volumes sent again has, such as two voxels along x, and the marker volume is
+then the first volume of that size.
 
-The cut shows in ``status_error`` for sure once the marker volume's voxel
-has left the port, since the cut raises its error before the parser takes
-the marker volume's geometry, the first packet sent after the reset. The
-host reads the bit then, and only after that sends a status packet.
+The cut shows in ``status_error`` for sure once the marker volume has left
+the port, since the cut raises its error before the parser takes the marker
+volume's geometry, the first packet sent after the reset. The host reads the
+bit then, and only after that sends a status packet.
 
 In the next-state equation of ``status_error`` an error wins over a clear
 in the same cycle. The two never meet at the ports. The parser takes one
