@@ -13,9 +13,9 @@ MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_128x64.v macros/imaging_
 # top's at the ECO (LEVEL_DIR_scan_converter).
 level_dir = $(or $(LEVEL_DIR_$(1)),$(BUILD)/$(1))
 
-.PHONY: power-sources-check checks view-corner-check reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
+.PHONY: recovery-bench power-sources-check checks view-corner-check reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
   utilization-check clock-slew-check spare-reach-check
-checks: reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
+checks: recovery-bench reset-check reset-check-netlist slvt-check scan-flush clock-skew-check channel-check flat-timing \
   utilization-check clock-slew-check power-sources-check view-corner-check spare-reach-check
 
 # The sign-off settings carry the feed points that the top floorplan wrote
@@ -214,6 +214,28 @@ spare-reach-check:
 	  --lef $(spare_lefs) > $(CHECK_DIR)/spare_reach.log; status=$$?; \
 	  grep -v '^pass  [a-z_]*: spare_g[0-9]*_dff_[0-9] clock ' $(CHECK_DIR)/spare_reach.log; \
 	  test $$status = 0
+
+# Recovery after a fabric reset (specification, Status): the top bench's four
+# recovery tests, each a run of its own
+RECOVERY_TESTS := recovery_open recovery_kernel recovery_last_plane recovery_in_plane
+
+$(CHECK_DIR)/recovery/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_scan_converter) $(MACRO_MODELS) "-v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+	  "-v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v" "-v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
+	  tb/scan_converter_tb.sv > $@
+
+recovery-bench: $(CHECK_DIR)/recovery/files.f
+	@failed=0; \
+	for test in $(RECOVERY_TESTS); do \
+	  log=$(CHECK_DIR)/recovery/$$test.log; \
+	  if $(call four_state_run,$<,scan_converter_tb,+test=$$test,$$log) && grep -q '^BENCH PASS' $$log; then \
+	    echo "pass  $$(grep "^$$test: " $$log)"; \
+	  else \
+	    failed=1; echo "FAIL  $$test ($$log)"; grep -E '^(FAIL|$$test: )' $$log | head -8; \
+	  fi; \
+	done; \
+	test $$failed = 0
 
 # Equivalence proofs of surviving mutants, outside make checks: one gives no
 # answer within its budget, which fails, and stays listed in signoff/pending

@@ -10,7 +10,7 @@ from pathlib import Path
 
 from host import (Grid, Scan, geometry_for, geometry_packet, kernel_packet,
                   kernel_packets, lanczos_table, linear_table, packet, plane_packet,
-                  pll_packet, status_packet)
+                  pll_packet, recovery_packets, status_packet)
 from scv_model import AZIMUTH_KERNEL, BEAMS, ELEVATION_KERNEL, PHASES, RANGE_KERNEL, SAMPLES, run
 
 CASES_DIRECTORY = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -450,6 +450,149 @@ def status_slot_case():
     return beats + plane_packet(1, second[1]) + plane_packet(2, second[2])
 
 
+# Recovery after a fabric reset (specification, Status). Each trial is the
+# host's packets, one list of beats each, and the number of their beats that
+# the port takes before s_axis_aresetn falls. The testbench runs the core on
+# ref_clk (pll_bypass), eight times slower than the fabric, so that the input
+# FIFO is full when the reset falls and the reset cuts the packet that the
+# parser holds.
+
+def one_plane_scan(planes=1):
+    return Scan(sample_spacing=0.5, first_sample=20.0, first_beam=-31.5, beam_step=1.0,
+                first_plane=-1.25, plane_step=2.5, planes=planes)
+
+
+def recovery_geometry(size, planes):
+    nx, ny, nz = size
+    grid = Grid(size=size, origin=(-12.0, -0.5, 40.0),
+                step=(24.0 / nx, 1.0 / ny, 8.0 / nz if planes > 1 else 1.0))
+    scan = one_plane_scan(planes)
+    if planes > 1:
+        scan = replace(scan, first_plane=-0.5 * planes * 0.6, plane_step=0.6)
+    return geometry_packet(geometry_for(scan, grid))
+
+
+def split_packets(beats):
+    packets = [[]]
+    for beat in beats:
+        packets[-1].append(beat)
+        if beat[1]:
+            packets.append([])
+    return packets[:-1]
+
+
+def recovery_opening(rng):
+    # the three kernels, then a volume of one plane, 8 by 8 by 1
+    return (split_packets(standard_kernels()) + [recovery_geometry((8, 8, 1), 1)]
+            + [plane_packet(0, tissue_plane(rng, 0), volume_start=True)])
+
+
+def recovery_volume(rng, planes, style=tissue_plane, first=1):
+    return [plane_packet(index, style(rng, first + index), volume_start=index == 0)
+            for index in range(planes)]
+
+
+def marker_volume():
+    geometry = geometry_packet(geometry_for(one_plane_scan(),
+                                            Grid(size=(1, 1, 1), origin=(0.0, 0.0, 40.0),
+                                                 step=(1.0, 1.0, 1.0))))
+    return [geometry, plane_packet(0, constant_plane(100), volume_start=True)]
+
+
+def recovery_open():
+    # Plane 0 of V, then the next geometry twice among status packets, 19
+    # beats, before plane 1 of V is sent. The restart point is V's start,
+    # although the reset touches none of V's packets.
+    rng = random.Random(21)
+    next_geometry = recovery_geometry((16, 8, 1), 1)
+    packets = recovery_opening(rng) + [recovery_geometry((32, 16, 2), 2)]
+    volume = recovery_volume(rng, 2)
+    packets += [volume[0], next_geometry, status_packet(), next_geometry, status_packet(),
+                status_packet()]
+    accepted = sum(len(beats) for beats in packets)
+    packets += [volume[1], plane_packet(0, smooth_plane(rng, 5), volume_start=True)]
+    return packets, accepted
+
+
+def recovery_kernel():
+    # A range kernel packet cut 60 beats in, ahead of a volume start. The
+    # restart point is the kernel packet.
+    rng = random.Random(22)
+    packets = recovery_opening(rng) + [recovery_geometry((8, 6, 3), 3)] + recovery_volume(rng, 3)
+    accepted = sum(len(beats) for beats in packets) + 60
+    packets += [kernel_packet(RANGE_KERNEL, linear_table())]
+    packets += recovery_volume(rng, 3, smooth_plane, 4)
+    return packets, accepted
+
+
+def recovery_last_plane():
+    # The last plane of a volume cut 300 beats in. The restart point is the
+    # volume's start.
+    rng = random.Random(23)
+    packets = recovery_opening(rng) + [recovery_geometry((8, 6, 3), 3)] + recovery_volume(rng, 3)
+    accepted = sum(len(beats) for beats in packets) - 1025 + 300
+    packets += [recovery_geometry((12, 10, 2), 2)] + recovery_volume(rng, 2, smooth_plane, 4)
+    return packets, accepted
+
+
+def recovery_in_plane():
+    # Plane 1 of three cut 500 beats in. The restart point is the volume's
+    # start.
+    rng = random.Random(24)
+    packets = recovery_opening(rng) + [recovery_geometry((8, 6, 3), 3)] + recovery_volume(rng, 3)
+    accepted = sum(len(beats) for beats in packets) - 2 * 1025 + 500
+    packets += recovery_volume(rng, 2, smooth_plane, 4)
+    return packets, accepted
+
+
+RECOVERY = {
+    "recovery_open": recovery_open,
+    "recovery_kernel": recovery_kernel,
+    "recovery_last_plane": recovery_last_plane,
+    "recovery_in_plane": recovery_in_plane,
+}
+
+
+def volume_sizes(voxels):
+    sizes = [0]
+    for voxel in voxels:
+        sizes[-1] += 1
+        if voxel.vol_end:
+            sizes.append(0)
+    return sizes[:-1]
+
+
+def recovery_files(packets, accepted):
+    """The two cases of a recovery trial.
+
+    The voxels expected are those of the host's packets sent once, without
+    the reset. NAME_sent holds the beats that the port takes before the reset
+    and the voxels of the volumes started before the restart point.
+    NAME_resent holds what the host sends after the reset, the marker
+    volume's voxel and the voxels of every later volume. The reset cuts a
+    packet, so status_error ends set. The model must give the same voxels
+    from the beats ahead of the restart point and what the host sends again.
+    """
+    def flat(group):
+        return [beat for beats in group for beat in beats]
+
+    intended, _ = run(flat(packets))
+    marker = marker_volume()
+    restart, resent = recovery_packets(packets, accepted, marker)
+    ahead = flat(packets[:restart])
+    before, _ = run(ahead + flat(marker))
+    before = before[:-1]
+    after, _ = run(ahead + flat(resent))
+    after = after[len(before):]
+    if before != intended[:len(before)] or after[1:] != intended[len(before):]:
+        raise ValueError(f"packets from {restart} on sent again do not give the volumes sent once")
+    sizes = volume_sizes(after)
+    if sizes[0] != 1 or 1 in sizes[1:]:
+        raise ValueError(f"the marker volume is not the only one-voxel volume: {sizes}")
+    return ((flat(packets)[:accepted], intended[:len(before)], 1),
+            (flat(resent), after[:1] + intended[len(before):], 1))
+
+
 CASES = {
     "restart": restart_case,
     "edges": edges_case,
@@ -474,6 +617,10 @@ CASES = {
 
 def write_case(directory, name, beats):
     voxels, status_error = run(beats)
+    return write_files(directory, name, beats, voxels, status_error)
+
+
+def write_files(directory, name, beats, voxels, status_error):
     with open(directory / f"{name}.stream.hex", "w") as stream:
         for data, last in beats:
             stream.write(f"{int(last) << 64 | data:017x}\n")
@@ -488,19 +635,25 @@ def write_case(directory, name, beats):
 def main(arguments):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES_DIRECTORY)
-    parser.add_argument("names", nargs="*", metavar="NAME", help=", ".join(CASES))
+    parser.add_argument("names", nargs="*", metavar="NAME", help=", ".join(list(CASES) + list(RECOVERY)))
     options = parser.parse_args(arguments)
     for name in options.names:
-        if name not in CASES:
+        if name not in CASES and name not in RECOVERY:
             parser.error(f"unknown case {name}")
 
     options.out.mkdir(parents=True, exist_ok=True)
-    for name in options.names or CASES:
+    for name in options.names or list(CASES) + list(RECOVERY):
         start = time.perf_counter()
-        beats, voxels, status_error = write_case(options.out, name, CASES[name]())
+        if name in CASES:
+            written = [(name, write_case(options.out, name, CASES[name]()))]
+        else:
+            sent, resent = recovery_files(*RECOVERY[name]())
+            written = [(f"{name}_sent", write_files(options.out, f"{name}_sent", *sent)),
+                       (f"{name}_resent", write_files(options.out, f"{name}_resent", *resent))]
         seconds = time.perf_counter() - start
-        print(f"{name:10s} {beats:7d} beats {voxels:7d} voxels "
-              f"status_error {status_error}  {seconds:5.1f} s")
+        for case, (beats, voxels, status_error) in written:
+            print(f"{case:10s} {beats:7d} beats {voxels:7d} voxels "
+                  f"status_error {status_error}  {seconds:5.1f} s")
     return 0
 
 

@@ -192,3 +192,73 @@ def geometry_for(scan, grid):
         raise ValueError("every z of the grid must lie in front of the probe")
     geometry_words(geometry)
     return geometry
+
+
+# Recovery after a fabric reset (specification, Status)
+
+# Beats that a fabric reset may cut or empty: the 16 input FIFO words and the
+# parser's word register
+RESET_WINDOW_BEATS = 17
+
+
+def packet_kind(packet_beats):
+    return packet_beats[0][0] >> 60 & 0xF
+
+
+def restart_point(packets, accepted):
+    """Index of the packet from which the host sends again.
+
+    packets are the host's packets in stream order, each a list of beats, and
+    accepted is the number of their beats that the port took before
+    s_axis_aresetn fell. Every packet with a beat among the last
+    RESET_WINDOW_BEATS of them, or with a beat not taken, is sent again. The
+    oldest of these moves back to the start of the volume whose span holds
+    it: from its start through its plane E-1, or up to the next volume start.
+    """
+    first_beat = max(accepted - RESET_WINDOW_BEATS, 0)
+    beat = 0
+    oldest = None
+    for index, beats in enumerate(packets):
+        if beat + len(beats) > first_beat:
+            oldest = index
+            break
+        beat += len(beats)
+    if oldest is None:
+        return len(packets)
+
+    pending_planes = 1
+    volume_start = None
+    volume_planes = 1
+    for index, beats in enumerate(packets[:oldest + 1]):
+        kind = packet_kind(beats)
+        header = beats[0][0]
+        if kind == GEOMETRY and len(beats) == 8:
+            pending_planes = (beats[1][0] >> 24 & 0x3F) + 1
+        if kind == PLANE and header >> 8 & 1:
+            volume_start = index
+            volume_planes = pending_planes
+        if index == oldest:
+            return oldest if volume_start is None else volume_start
+        if kind == PLANE and volume_start is not None and header & 0x3F == volume_planes - 1:
+            volume_start = None
+    raise AssertionError("unreachable")
+
+
+def recovery_packets(packets, accepted, marker):
+    """Packets that the host sends after a fabric reset, in order.
+
+    marker is the marker volume: its geometry packet and its plane 0 with the
+    volume start bit. Then come the last kernels and geometry sent before the
+    restart point and every packet from it on, status packets excepted.
+    """
+    restart = restart_point(packets, accepted)
+    ahead = packets[:restart]
+    resent = list(marker)
+    for kind in (RANGE_KERNEL, AZIMUTH_KERNEL, ELEVATION_KERNEL):
+        tables = [beats for beats in ahead if packet_kind(beats) == kind]
+        if tables:
+            resent.append(tables[-1])
+    geometries = [beats for beats in ahead if packet_kind(beats) == GEOMETRY]
+    resent.append(geometries[-1] if geometries else packet(GEOMETRY, 0, [0] * 7))
+    resent += [beats for beats in packets[restart:] if packet_kind(beats) != STATUS]
+    return restart, resent

@@ -337,11 +337,20 @@ module scan_converter_tb;
   int   segment_position = 0;
   int   segment_skip_to = 0;
   int   segment_loose = -1;
+  int   segment_marker = -1;
   int   segment_first_cycle [MAX_SEGMENTS];
   int   segment_last_cycle [MAX_SEGMENTS];
   int   segment_mismatches [MAX_SEGMENTS];
   int   segment_first_mismatch [MAX_SEGMENTS];
   int   unexpected_voxels = 0;
+
+  // A segment of id SKIP_TO_MARKER drops voxels up to the first volume of one
+  // voxel, the marker volume of a recovery after a fabric reset, which is then
+  // the first voxel of the next segment, compared without its value.
+  localparam int SKIP_TO_MARKER = -1;
+  logic skip_fresh = 1'b1;
+  int   skipped_voxels = 0;
+  real  marker_time = -1.0;
 
   function automatic int expect_case(input int id);
     int segment;
@@ -458,10 +467,27 @@ module scan_converter_tb;
       fail($sformatf("voxel %0d of the segment has unknown bits (%07h)", segment_position, record));
     end
 
+    if (segment_case[segment_current] == SKIP_TO_MARKER) begin
+      if (!(skip_fresh && record[25])) begin
+        skip_fresh = record[25];
+        skipped_voxels++;
+        return;
+      end
+      segment_current++;
+      segment_position = 0;
+      segment_marker = segment_current;
+      marker_time = $realtime;
+      if (segment_current >= segments_queued) begin
+        fail("a marker volume without a segment behind it");
+        return;
+      end
+    end
+
     id = segment_case[segment_current];
     index = segment_position;
     wanted_record = voxel_records[case_voxel_base[id] + index];
-    mask = (segment_current == segment_loose) ? 26'h3FF_FF00 : 26'h3FF_FFFF;
+    mask = (segment_current == segment_loose || (segment_current == segment_marker && index == 0))
+           ? 26'h3FF_FF00 : 26'h3FF_FFFF;
     if (((record ^ wanted_record) & mask) != 0) begin
       if (segment_mismatches[segment_current] == 0) begin
         segment_first_mismatch[segment_current] = index;
@@ -1531,6 +1557,68 @@ module scan_converter_tb;
     end
   endtask
 
+  // Recovery after a fabric reset (specification, Status). The core runs on
+  // ref_clk, so the input FIFO is full. The port takes the case's sent beats,
+  // and s_axis_aresetn falls right after the last of them, cutting the packet
+  // that the parser holds. The host then sends the recovery: the marker
+  // volume, the kernels and geometry, and every packet from the restart
+  // point on. The volumes started before the restart point must come out
+  // exactly, then first copies are dropped up to the marker volume's voxel,
+  // and every voxel after it must be exact. status_error must have risen
+  // before the marker voxel left the port and stay set to the end.
+  task automatic run_recovery(input string name);
+    int  sent_id;
+    int  resent_id;
+    int  before_segment;
+    int  skip_segment;
+    int  after_segment;
+    int  target;
+    int  rises;
+    int  falls;
+    real reset_time;
+    load_case({name, "_sent"}, sent_id);
+    load_case({name, "_resent"}, resent_id);
+    ready_mode = 0;
+    before_segment = expect_case(sent_id);
+    skip_segment = expect_case(0);
+    segment_case[skip_segment] = SKIP_TO_MARKER;
+    skip_fresh = 1'b1;
+    skipped_voxels = 0;
+    marker_time = -1.0;
+    after_segment = expect_case(resent_id);
+
+    target = beats_accepted + case_beat_count[sent_id];
+    send_beats(sent_id, 0, case_beat_count[sent_id] - 1);
+    if (beats_accepted != target) begin
+      fail($sformatf("%s: %0d beats taken before the reset, expected %0d", name,
+                     beats_accepted - target + case_beat_count[sent_id], case_beat_count[sent_id]));
+    end
+    if (status_error !== 1'b0) begin
+      fail($sformatf("%s: status_error set before the reset", name));
+    end
+    rises = error_rises;
+    falls = error_falls;
+    reset_time = $realtime;
+    fabric_reset(8.0 * ref_period);
+    send_case(resent_id);
+    wait_voxels();
+    drain(1, name);
+    report_segment(before_segment);
+    report_segment(after_segment);
+
+    $display("%s: %0d voxels of first copies dropped, marker voxel %0.3f ns after s_axis_aresetn fell, status_error rose %0d and fell %0d times, the last rise %0.3f ns after it fell",
+             name, skipped_voxels, marker_time - reset_time, error_rises - rises, error_falls - falls,
+             error_rise_time - reset_time);
+    if (marker_time < 0.0) begin
+      fail($sformatf("%s: no marker volume left the port", name));
+    end
+    if (error_rises - rises < 1 || error_falls != falls || error_rise_time < reset_time
+        || error_rise_time > marker_time) begin
+      fail($sformatf("%s: status_error must rise after the reset and before the marker voxel leaves, and stay set",
+                     name));
+    end
+  endtask
+
   // A run may list several tests, separated by commas. Each later test
   // starts after both resets, with the port patterns back at their defaults.
   task automatic next_test();
@@ -1538,6 +1626,7 @@ module scan_converter_tb;
     stall_percent = 0;
     master_stop = 1'b0;
     segment_loose = -1;
+    segment_marker = -1;
     lock_rises = 0;
     lock_falls = 0;
     both_resets(8.0 * ref_period);
@@ -1578,6 +1667,10 @@ module scan_converter_tb;
       "status_reset": run_status_reset();
       "status_lost": run_status_lost();
       "status_slot": run_status_slot();
+      "recovery_open": run_recovery("recovery_open");
+      "recovery_kernel": run_recovery("recovery_kernel");
+      "recovery_last_plane": run_recovery("recovery_last_plane");
+      "recovery_in_plane": run_recovery("recovery_in_plane");
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1589,7 +1682,7 @@ module scan_converter_tb;
     main_random = seed_state(1);
     stall_random = seed_state(2);
     ready_random = seed_state(3);
-    pll_bypass = test_name == "bypass";
+    pll_bypass = test_name == "bypass" || test_name.substr(0, 7) == "recovery";
     $display("test %s, seed %0d, ref_clk %0.3f ns, s_axis_aclk %0.3f ns", test_name, seed,
              ref_period, fabric_period);
     power_on_reset();

@@ -236,6 +236,75 @@ def test_geometry_words_round_trip():
     assert model.decode_geometry(host.geometry_words(geometry)) == geometry
 
 
+# Recovery after a fabric reset
+
+def test_restart_point_of_each_recovery_trial():
+    # kinds: 3-5 kernels, 2 geometry, 1 plane, 7 status
+    expected = {
+        # V starts at packet 6 and its plane 1 is still to be sent, so the
+        # oldest packet of the window (the first of two geometries at 7)
+        # lies in V's span
+        "recovery_open": 6,
+        # the cut kernel packet at 9 follows plane 2 of three, the end of
+        # the volume that started at 6
+        "recovery_kernel": 9,
+        # the cut plane 2 and plane 1 lie in the span of the start at 6
+        "recovery_last_plane": 6,
+        "recovery_in_plane": 6,
+    }
+    for name, restart in expected.items():
+        packets, accepted = gen_cases.RECOVERY[name]()
+        assert host.restart_point(packets, accepted) == restart, name
+
+
+def test_restart_point_window():
+    packets, _ = gen_cases.RECOVERY["recovery_open"]()
+    ends = []
+    total = 0
+    for beats in packets:
+        total += len(beats)
+        ends.append(total)
+    # the 17-beat window starts in plane 0 of V (packet 6): its start
+    assert host.restart_point(packets, ends[6] + 10) == 6
+    # the window starts in the first volume's only plane (packet 4), which is
+    # also its plane E-1: the first volume's start
+    assert host.restart_point(packets, ends[4] + 16) == 4
+    # the window starts at the geometry of V (packet 5), after the first
+    # volume ended and before V started: the geometry itself
+    assert host.restart_point(packets, ends[4] + 17) == 5
+    # nothing taken yet: the first packet
+    assert host.restart_point(packets, 0) == 0
+
+
+def test_recovery_sends_marker_kernels_geometry_then_packets():
+    packets, accepted = gen_cases.RECOVERY["recovery_open"]()
+    marker = gen_cases.marker_volume()
+    restart, resent = host.recovery_packets(packets, accepted, marker)
+    assert restart == 6
+    assert resent[:2] == marker
+    assert resent[2:5] == packets[0:3]
+    assert resent[5] == packets[5]
+    # V's plane 0, both next geometries without the status packets, plane 1
+    # and the last volume
+    assert resent[6:] == [packets[6], packets[7], packets[9], packets[12], packets[13]]
+
+
+def test_recovery_check_fails_on_a_restart_inside_an_open_volume(monkeypatch):
+    # Restarting at the first geometry after V's plane 0, packet 7, leaves V
+    # with its plane 1 dropped, and the generator refuses the trial.
+    packets, accepted = gen_cases.RECOVERY["recovery_open"]()
+
+    def restart_in_volume(group, taken, marker):
+        _, resent = host.recovery_packets(group, taken, marker)
+        head = resent[:6]   # marker volume, kernels and V's geometry
+        rest = [beats for beats in group[7:] if host.packet_kind(beats) != model.STATUS]
+        return 7, head + rest
+
+    monkeypatch.setattr(gen_cases, "recovery_packets", restart_in_volume)
+    with pytest.raises(ValueError, match="do not give the volumes sent once"):
+        gen_cases.recovery_files(packets, accepted)
+
+
 # Committed cases
 
 def test_committed_cases_match_generator(tmp_path):

@@ -81,6 +81,7 @@ top's hold margin is +4.2 ps, against +5.0 ps in release 1.1.
 | channels between partitions | at most 12 um | 11.934 um and 10.53 um | the same |
 | scan chains | every chain shifts through | 14 chains at the top, 21,499 scan flops | the same |
 | status packet | every case passes in the top bench's twelve runs and fails on release 1.1's parser | 9 cases in runs 2, 5, 8 and 9, S1 and S2 among them | |
+| recovery after a fabric reset (specification, Status), project check | every volume sent once comes out whole after the marker volume, with `status_error` set by then | the four runs of `make recovery-bench` pass on release 2.0's RTL; with the restart point inside an open volume the open-volume run fails | not run |
 | line and branch coverage | 90% | `plane_part` 100% and 100%; `map_engine` 100% and 100% (own benches); top 97.6% and 96.7% | `plane_part` 100% and 100%; `map_engine` 99.5% and 99.4%; top 97.6% and 96.7% |
 | mutants, default draw | 85% overall, 70% in control | `plane_part` 100% and 100%; `map_engine` 93.3% and 100%; top 96.7% and 85% | `plane_part` 100% and 95%; `map_engine` 93.3% and 100%; top 96.7% and 85% |
 
@@ -274,11 +275,12 @@ Verilator, Python 3 and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, coverage and mutants at every level (each block with its own bench), model tests, the partition's flow through global placement with its checks and equivalence, and the early sign-off runs |
+| `.ci/run` | the test command: bench, coverage and mutants at every level (each block with its own bench), model tests, the recovery bench, the partition's flow through global placement with its checks and equivalence, and the early sign-off runs |
 | `make plane_part-final`, `make map_engine-final` | a block from RTL to GDS, with its spare groups, LEF, Liberty at three corners, netlist and parasitics |
 | `make scan_converter-final` | the top from RTL to GDS on the blocks' views, with its spare groups, LEF, Liberty at three corners, netlist and parasitics |
 | `make spare-pictures` | a picture of each level's routed layout with the spare groups marked and the other cells left out |
-| `make checks` | the project's own checks: four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points, timing views falling from SS to FF, spare reach |
+| `make recovery-bench` | the top bench's four runs of the recovery after a fabric reset (specification, Status), on the RTL with the core on `ref_clk` |
+| `make checks` | the project's own checks: the recovery bench, four-state reset, SLVT share, scan flush, forwarded clock skew, channel widths, flat timing, block utilization, clock slew, sign-off feed points, timing views falling from SS to FF, spare reach |
 | `make mutant-proofs` | equivalence and formal proofs of surviving mutants, each with a control mutant that must differ (`tb/README.rst`); a proof that gives no answer fails the target (`signoff/pending`) |
 | `make handoff` | every level's views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode), the PLL's views and a manifest in `build/handoff`, each read back; `HANDOFF_AS_BUILT=1` takes `build/` as it is |
 | `make signoff` | every level to GDS, sign-off on each level (writing `runs/signoff.csv`), then the project's checks; passes only with SIGNOFF PASS on all three and every check; `RELEASE=1` runs sign-off under the release bars |
