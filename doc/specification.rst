@@ -535,10 +535,10 @@ volume start bit, through its plane E-1, or up to the next volume start when
 the host sends that first. The restart point is the start of the volume
 whose span holds the oldest of these packets, or that packet itself when no
 volume's span holds it. A volume with planes still to be sent when the reset
-falls thus starts again at the restart point even when the reset touched
-none of its packets: the marker volume below ends it, and its planes sent
-after the marker volume would be dropped for their index. The host then
-sends, in this order:
+falls is thus sent again from its start, even when the reset touched none of
+its packets: the marker volume below ends it, and its planes sent after the
+marker volume would be dropped for their index. The host then sends, in this
+order:
 
 1. a marker volume: a geometry of one plane and a grid of one voxel, or of
    another size as below (within the host's rules under Geometry), then
